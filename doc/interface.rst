@@ -1,0 +1,410 @@
+Interface of the mpu block
+==========================
+
+The block takes sixteen chamber links, one frame per link and bunch crossing, and
+delivers sixteen ghost-cancelled and rank-sorted primitives per crossing. Everything
+that a user of the block sees at its ports and registers is given here, precisely
+enough to test against. Internal structure is in ``doc/plan.rst``.
+
+Conventions
+-----------
+
+All buses are little-endian vectors. A crossing has 35 ``clk_core`` cycles called
+phases 0 to 34. An orbit has 3564 crossings, numbered 0 to 3563. Phases are counted at
+the ports: the ``clk_core`` cycle in which ``link_bc0`` is high at the input is phase 0
+of crossing 0 (once the timer is locked, see `Timer and link_bc0`_). A "cycle" at a
+port is the ``clk_core`` period that ends at the rising edge where the input is
+sampled or after which an output changes.
+
+``N`` is the number of candidates kept per station, the package constant ``BEST_N``
+in ``rtl/mpu_pkg.sv``. The block has 4N candidates.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 1403 MHz (712.7 ps)
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low, asynchronous to both clocks
+   * - ``link_data[255:0]``
+     - in
+     - ``clk_core``
+     - Link k word in bits 16k+15:16k
+   * - ``link_valid[15:0]``
+     - in
+     - ``clk_core``
+     - Link k word valid
+   * - ``link_sof[15:0]``
+     - in
+     - ``clk_core``
+     - Link k start of frame, marks a header word
+   * - ``link_bc0``
+     - in
+     - ``clk_core``
+     - High for one cycle in phase 0 of crossing 0
+   * - ``prim_data[767:0]``
+     - out
+     - ``clk_core``
+     - Primitive slot k in bits 48k+47:48k
+   * - ``prim_valid``
+     - out
+     - ``clk_core``
+     - High for one cycle when ``prim_data`` and ``prim_crossing`` change
+   * - ``prim_crossing[11:0]``
+     - out
+     - ``clk_core``
+     - Crossing number of the primitives
+   * - ``ahb_hclk``
+     - in
+     -
+     - Fabric clock, 250 MHz, asynchronous to ``clk_core``
+   * - ``ahb_hresetn``
+     - in
+     - ``ahb_hclk``
+     - Fabric reset, active low, released synchronously to ``ahb_hclk``
+   * - ``ahb_hsel``, ``ahb_haddr[12:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``ahb_hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - ``ahb_hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable, low in functional mode
+   * - ``scan_mode``
+     - in
+     -
+     - Test mode, low in functional mode; bypasses the reset synchronizers
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     -
+     - Scan chains. Chains 0 to 14 are clocked by ``clk_core``, chain 15 by
+       ``ahb_hclk``. The RTL drives ``scan_out`` low; the chains are stitched
+       in the layout.
+
+Link frame
+----------
+
+Each link carries at most one frame per crossing. A frame is a header word, four
+words for each segment, and one CRC word. The header is the word with
+``link_sof`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - header
+     - 15:4
+     - Crossing number of the frame (0 to 3563)
+   * - header
+     - 3:0
+     - Segment count (0 to 8)
+   * - segment word 0 to 3
+     - 15:0
+     - Segment bits 63:48, 47:32, 31:16, 15:0, in this order
+   * - CRC
+     - 15:0
+     - CRC-16 of the header and segment words
+
+A full frame has 34 words, so a link at full load leaves one idle cycle per crossing.
+``link_valid`` low inside a frame is a gap, and the frame continues with the next
+valid word. Valid words without ``link_sof`` outside a frame are ignored without a
+count.
+
+The CRC uses the polynomial 0x1021 with a start value of 0xFFFF, no reflection and
+no final inversion. Each word enters most significant bit first. For example, the
+one-segment frame header 0x0641 (crossing 100, one segment) with segment words 0x4CC8,
+0x5A06, 0x4800, 0x0000 has the CRC word 0xF4EF, and the empty frame header 0x0050
+(crossing 5) has 0x47FA.
+
+Segment
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 63:62
+     - station
+     - Must equal link div 4
+   * - 61:58
+     - chamber
+     - LUT address, high half
+   * - 57:48
+     - strip
+     - Added to the phi base
+   * - 47:41
+     - wire group
+     - Bits 6:3 form the LUT address low half, bits 2:0 are added to the eta base
+   * - 40:31
+     - bend
+     - Carried to the primitive
+   * - 30:27
+     - quality
+     - Ranking and cancellation
+   * - 26:0
+     - reserved
+     - Ignored (covered by the CRC)
+
+Primitive
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - valid
+   * - 46:43
+     - quality
+   * - 42:31
+     - phi, (phi base + strip) mod 4096
+   * - 30:23
+     - eta, (eta base + wire group bits 2:0) mod 256
+   * - 22:13
+     - bend
+   * - 12:11
+     - station
+   * - 10:7
+     - chamber
+   * - 6:3
+     - link (0 to 15)
+   * - 2:0
+     - segment index within its frame (0 to 7)
+
+An empty slot is all zeros.
+
+Timer and link_bc0
+------------------
+
+The timer counts phases, crossings and a free-running 4-bit sequence number, which
+advances at every phase 0. After a core reset the timer is unlocked. The first
+``link_bc0`` then locks it: that cycle becomes phase 0 of crossing 0.
+
+Once locked, a ``link_bc0`` in phase 0 of crossing 0 agrees and changes nothing. A
+``link_bc0`` at any other point is counted in ``ERR_BC0`` and ignored, unless the
+previous ``link_bc0`` disagreed at exactly the same crossing and phase. That second
+sighting relocks the timer to it. A relock drops every frame in progress without a
+count, clears every slot and candidate list, and suppresses 16 releases. A missing
+``link_bc0`` changes nothing.
+
+Unpacking and window
+--------------------
+
+At the header, in local crossing h, the unpacker computes the age
+``(h - c) mod 3564`` of the frame's crossing c. The checks run in this order, and the
+first that fails drops the whole frame before any segment is stored:
+
+#. segment count over 8 (``ERR_COUNT``)
+#. crossing number above 3563, or age not below the depth D (``ERR_WINDOW``)
+#. slot ``(sequence - age) mod 16`` already committed (``ERR_DUPLICATE``)
+
+At the CRC word the first that applies decides:
+
+#. CRC mismatch (``ERR_CRC``)
+#. late (``ERR_LATE``): the CRC word is at the port in phase 0 of local crossing
+   c + D or later
+#. a segment whose station field differs from link div 4 (``ERR_STATION``)
+#. otherwise the frame commits, and ``SEGMENTS[link]`` grows by its segment count
+
+A header word inside an open frame counts ``ERR_SOF``, drops the open frame, and starts
+a new frame. Each dropped frame counts exactly one error.
+
+A link is aligned when its latency plus the frame fits in D crossings. With no
+latency, a frame for crossing c whose header is at the port in phase 0 of crossing c
+commits at every depth from 1.
+
+Release and output
+------------------
+
+In phase 0 of every crossing L the block releases crossing ``(L - D) mod 3564``. The
+16 links' committed segments of that crossing are read in this order: entry 0 of
+links 4s to 4s+3, then entry 1 of the same links, up to entry 7. Each station s
+converts its segments and keeps the best N of them by quality. A segment enters
+below every kept segment of equal or higher quality, so ties keep the earlier one.
+The lists close at the clock edge that ends phase 5 of crossing L+1.
+
+The 4N candidates are indexed ``station * N + position``, where position 0 holds the
+best. For every pair (i, j) with both candidates present the match quality is
+
+``MQ = 0`` if ``|phi_i - phi_j| > PHI_WINDOW`` or ``|eta_i - eta_j| > ETA_WINDOW``,
+otherwise ``MQ = 63 - min(62, (dphi * PHI_WEIGHT + deta * ETA_WEIGHT) >> 2)``,
+
+with ``dphi`` and ``deta`` the absolute differences (no wrap). A pair with a missing
+member has MQ 0.
+
+The pair logic is that of the "Global Muon Trigger Conceptual Design", section
+"Matching Logic", taken from its 4x4 form to all pairs among the candidates. The
+neighbours of pair (i, j) are the pairs that share i or j. Pairs are ordered by
+(lower index, higher index), and of two pairs with equal MQ the earlier one counts as
+the greater, as the reference's inverted GE terms do.
+
+* MAX(i, j): MQ(i, j) > 0 and MQ(i, j) is greater than that of every neighbour.
+* DIS(i, j): some neighbour is MAX.
+* PAIR(i, j): MQ(i, j) > 0 and, for every neighbour k, MQ(i, j) is greater than
+  MQ(k) or k is DIS.
+
+The reference counts a pair when either member has a non-zero transverse momentum.
+An empty candidate has no coordinates, so we count a pair only when both members are
+present. Each PAIR cancels its lower-quality member, or the higher-indexed one on
+equal quality. The surviving candidates are ranked by quality, ties to the lower
+index, and the survivor of rank k (0 to 15) goes to slot k. Survivors of rank 16 and
+above are dropped.
+
+The primitives of the crossing released in phase 0 of crossing L appear in phase 17
+of crossing L+1: ``prim_data`` and ``prim_crossing`` change after the edge that ends
+phase 16, and ``prim_valid`` is high in phase 17. The cancel-and-sort latency, from
+the close in phase 5 to ``prim_valid``, is 12 cycles. Between pulses the outputs hold.
+
+A release is suppressed while the timer is unlocked, for the 16 releases after a lock
+or relock, and for the 16 releases that start when a new depth takes effect. A
+suppressed crossing leaves ``prim_valid`` low and the outputs unchanged.
+
+Registers
+---------
+
+The slave takes 32-bit transfers only. Addresses are byte addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``INFO``
+     - RO
+     - Bits 7:0 N, bits 15:8 the link count (16)
+   * - 0x004
+     - ``DEPTH``
+     - RW
+     - Bits 3:0 depth D (1 to 15, reset 2). A write of 0 gets ERROR. A new value
+       takes effect in the next phase 0.
+   * - 0x008
+     - ``WINDOW``
+     - RW
+     - Bits 5:0 ``PHI_WINDOW`` (reset 16), bits 12:8 ``ETA_WINDOW`` (reset 8)
+   * - 0x00C
+     - ``WEIGHT``
+     - RW
+     - Bits 1:0 ``PHI_WEIGHT`` (reset 1), bits 9:8 ``ETA_WEIGHT`` (reset 2)
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - Bit 0 timer locked, bit 1 releases suppressed
+   * - 0x020 to 0x03C
+     - ``ERR_CRC``, ``ERR_COUNT``, ``ERR_WINDOW``, ``ERR_DUPLICATE``, ``ERR_LATE``,
+       ``ERR_SOF``, ``ERR_STATION``, ``ERR_BC0``
+     - RC
+     - Bits 15:0, error events of all links, saturating at 0xFFFF
+   * - 0x040 to 0x07C
+     - ``SEGMENTS[0]`` to ``SEGMENTS[15]``
+     - RC
+     - Bits 15:0, committed segments of the link, wrapping
+   * - 0x1000 to 0x1FFC
+     - ``LUT[s][e]``
+     - RW
+     - Station s = bits 11:10, entry e = bits 9:2. Bits 31:20 phi base, bits 19:12
+       eta base, bits 11:0 stored and read back only
+
+Unused bits read as zero and are ignored on writes. RC means that any write clears
+the register. A lookup uses entry ``chamber * 16 + wire group bits 6:3``.
+
+The slave answers with a two-cycle ERROR response, and changes nothing, for a size
+other than 32 bits, an address that is not word aligned or not in the table, a write
+to ``INFO`` or ``STATUS``, a write of 0 to ``DEPTH``, and any transfer while the
+core is in reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - LUT write and lookup of the same entry
+     - A write is done in one of phases 1 to 3 of a crossing, when no lookup is
+       scheduled. Lookups of a crossing released in phase 0 of crossing L use the
+       LUT as it is in phase 4 of L. A write that completes on the bus before phase 0
+       of L is seen by that release; for one that completes during L the order is free.
+   * - LUT read and lookup
+     - Both see the same contents. A LUT access waits for at most one crossing.
+   * - Counter clear and increment in one cycle
+     - The clear wins: the counter reads zero and the event is not counted.
+   * - Two links' events of one type in one cycle
+     - All are counted.
+   * - Depth write
+     - The new depth decides the release, the window and lateness from the next
+       phase 0 on, and the 16 releases from there are suppressed. Frames in progress
+       are not dropped.
+   * - CRC word and release of its slot
+     - A CRC word in the release phase is late (``ERR_LATE``), and the slot is
+       released without it.
+   * - Second frame for a committed slot
+     - Dropped at its header (``ERR_DUPLICATE``); the committed frame is unchanged.
+   * - ``link_bc0`` relock
+     - See `Timer and link_bc0`_.
+   * - AHB access during a core reset
+     - Ends with ERROR, see `Resets`_.
+
+Bus timing
+----------
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at
+an ``ahb_hclk`` edge. The slave holds ``ahb_hreadyout`` low until the access is done in
+the core domain, then completes it with OKAY and, for a read, the data. An ERROR
+response takes two cycles with ``ahb_hresp`` high, the first with ``ahb_hreadyout``
+low. A register access takes about 6 ``ahb_hclk`` cycles and a LUT access up to
+about 13; the bench must not depend on the exact count.
+
+Resets
+------
+
+``rst_core_n`` is synchronized to ``clk_core`` by two flip-flops, and every core
+register resets synchronously. Let E be the first rising edge of ``clk_core`` at which
+``rst_core_n`` is sampled high. The core leaves reset at edge E+2: the first link word
+and ``link_bc0`` that are taken are those sampled at E+2. A core reset pulse must be
+at least two ``clk_core`` periods long.
+
+A core reset alone clears the timer (unlocked), the unpackers, slot counts, candidate
+lists, pipeline, output registers, configuration registers and counters. The LUT
+contents stay. Link inputs are ignored while the core is in reset. The fabric side
+sees the core reset through a flag that ``rst_core_n`` sets asynchronously; while it
+is set, every transfer, including one already waiting, ends with ERROR. The flag is
+released two ``ahb_hclk`` edges after ``rst_core_n`` rises and reaches the slave two
+edges later, so a transfer whose address phase is sampled from the fifth
+``ahb_hclk`` edge after the rise completes normally (one edge later if the rise falls
+within an edge's setup window).
+
+``ahb_hresetn`` resets the slave and its half of the bridge synchronously, with no
+synchronizer, because AHB-Lite releases it synchronously to ``ahb_hclk``. During the
+reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer whose address phase
+is sampled at the first edge with ``ahb_hresetn`` high is taken. A fabric reset alone
+leaves the core untouched: an access already captured by the core half completes
+there, without an acknowledge to the new fabric side, and the fabric's next access is
+not confused with it.
