@@ -3,6 +3,7 @@
   "files": [
     "rtl/mpu_pkg.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_flag.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_128x64.sv",
@@ -21,27 +22,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.7127, "target_ns": 0.7127},
-    {"port": "ahb_hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.7127,
+      "target_ns": 0.7127
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "mpu_tb",
-    "files": ["tb/mpu_tb.sv"],
+    "files": [
+      "tb/mpu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mpu_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mpu_func.sdc"]},
-  "goal": {"figure": "bench_crossing_cycles", "claimed": 35},
-  "lineage": {"kind": "own", "documents": [
-    "Global Muon Trigger, talk, 1999",
-    "Global Muon Trigger Conceptual Design, 2000, section Matching Logic"
-  ]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mpu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_crossing_cycles",
+    "claimed": 35
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Global Muon Trigger, talk, 1999",
+      "Global Muon Trigger Conceptual Design, 2000, section Matching Logic"
+    ]
+  }
 }

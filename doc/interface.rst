@@ -205,9 +205,15 @@ advances at every phase 0. After a core reset the timer is unlocked. The first
 Once locked, a ``link_bc0`` in phase 0 of crossing 0 agrees and changes nothing. A
 ``link_bc0`` at any other point is counted in ``ERR_BC0`` and ignored, unless the
 previous ``link_bc0`` disagreed at exactly the same crossing and phase. That second
-sighting relocks the timer to it. A relock drops every frame in progress without a
-count, clears every slot and candidate list, and suppresses 16 releases. A missing
-``link_bc0`` changes nothing.
+sighting relocks the timer to it and is not counted. A relock drops every frame in
+progress without a count, clears every slot and candidate list, discards the release
+whose lists are still open, and suppresses 16 releases. A header in the relock cycle
+itself belongs to the new crossing 0 and is kept. A missing ``link_bc0`` changes
+nothing.
+
+While the timer is unlocked, link words are ignored without a count. The release in
+the cycle of a lock or relock is the first of the 16 that are suppressed, so after a
+lock in crossing 0 the first primitives are those of the release in crossing 16.
 
 Unpacking and window
 --------------------
@@ -228,8 +234,13 @@ At the CRC word the first that applies decides:
 #. a segment whose station field differs from link div 4 (``ERR_STATION``)
 #. otherwise the frame commits, and ``SEGMENTS[link]`` grows by its segment count
 
-A header word inside an open frame counts ``ERR_SOF``, drops the open frame, and starts
-a new frame. Each dropped frame counts exactly one error.
+``link_sof`` counts only together with ``link_valid``. A header word inside an open
+frame counts ``ERR_SOF``, drops the open frame, and starts a new frame. A frame that
+is dropped at its header ends there, so its remaining words are ignored and the next
+header is not an ``ERR_SOF``. Each dropped frame counts exactly one error.
+
+Lateness is decided in phase 0: once the age of an open frame's crossing reaches the
+depth in effect, the frame is late, even if a larger depth is written afterwards.
 
 A link is aligned when its latency plus the frame fits in D crossings. With no
 latency, a frame for crossing c whose header is at the port in phase 0 of crossing c
@@ -278,7 +289,8 @@ phase 16, and ``prim_valid`` is high in phase 17. The cancel-and-sort latency, f
 the close in phase 5 to ``prim_valid``, is 12 cycles. Between pulses the outputs hold.
 
 A release is suppressed while the timer is unlocked, for the 16 releases after a lock
-or relock, and for the 16 releases that start when a new depth takes effect. A
+or relock, and for the 16 releases that start when a new depth takes effect. A write
+of the depth already in effect changes nothing. A
 suppressed crossing leaves ``prim_valid`` low and the outputs unchanged.
 
 Registers
