@@ -313,8 +313,8 @@ The slave takes 32-bit transfers only. Addresses are byte addresses.
    * - 0x004
      - ``DEPTH``
      - RW
-     - Bits 3:0 depth D (1 to 15, reset 2). A write of 0 gets ERROR. A new value
-       takes effect in the next phase 0.
+     - Bits 3:0 depth D (1 to 15, reset 2). A write whose bits 3:0 are zero gets
+       ERROR. A new value takes effect in the next phase 0.
    * - 0x008
      - ``WINDOW``
      - RW
@@ -405,7 +405,12 @@ at least two ``clk_core`` periods long.
 
 A core reset alone clears the timer (unlocked), the unpackers, slot counts, candidate
 lists, pipeline, output registers, configuration registers and counters. The LUT
-contents stay. Link inputs are ignored while the core is in reset. The fabric side
+contents stay. A write that was already waiting for the core when ``rst_core_n``
+fell may have been carried out although it is answered with ERROR. Only transfers
+whose address phase comes after the fall are sure to change nothing. After the
+reset, the core half takes no access until it has seen the core-in-reset flag set and
+cleared again with the request low. A transfer just after power-up gets ERROR while
+the flag is still set. Link inputs are ignored while the core is in reset. The fabric side
 sees the core reset through a flag that ``rst_core_n`` sets asynchronously; while it
 is set, every transfer, including one already waiting, ends with ERROR. The flag is
 released two ``ahb_hclk`` edges after ``rst_core_n`` rises and reaches the slave two
@@ -414,9 +419,11 @@ edges later, so a transfer whose address phase is sampled from the fifth
 within an edge's setup window).
 
 ``ahb_hresetn`` resets the slave and its half of the bridge synchronously, with no
-synchronizer, because AHB-Lite releases it synchronously to ``ahb_hclk``. During the
-reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer whose address phase
-is sampled at the first edge with ``ahb_hresetn`` high is taken. A fabric reset alone
+synchronizer, because AHB-Lite releases it synchronously to ``ahb_hclk``. From the
+first edge at which ``ahb_hresetn`` is sampled low, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. A transfer whose address phase is sampled at the first edge with
+``ahb_hresetn`` high is taken. It is forwarded to the core three cycles later, so that
+an acknowledge of an access from before the reset has left the synchronizer. A fabric reset alone
 leaves the core untouched: an access already captured by the core half completes
 there, without an acknowledge to the new fabric side, and the fabric's next access is
 not confused with it.
