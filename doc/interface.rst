@@ -211,7 +211,9 @@ whose lists are still open, and suppresses 16 releases. A header in the relock c
 itself belongs to the new crossing 0 and is kept. A missing ``link_bc0`` changes
 nothing.
 
-While the timer is unlocked, link words are ignored without a count. The release in
+While the timer is unlocked, link words are ignored without a count, so the rest of a
+frame that was open across the lock is ignored too. A header in the lock cycle itself
+belongs to crossing 0 and is kept. The release in
 the cycle of a lock or relock is the first of the 16 that are suppressed, so after a
 lock in crossing 0 the first primitives are those of the release in crossing 16.
 
@@ -407,7 +409,8 @@ A core reset alone clears the timer (unlocked), the unpackers, slot counts, cand
 lists, pipeline, output registers, configuration registers and counters. The LUT
 contents stay. A write that was already waiting for the core when ``rst_core_n``
 fell may have been carried out although it is answered with ERROR. Only transfers
-whose address phase comes after the fall are sure to change nothing. After the
+whose address phase comes after the fall are sure to change nothing, so software
+rewrites a transfer that a core reset ended with ERROR. After the
 reset, the core half takes no access until it has seen the core-in-reset flag set and
 cleared again with the request low. A transfer just after power-up gets ERROR while
 the flag is still set. Link inputs are ignored while the core is in reset. The fabric side

@@ -1,0 +1,236 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it.
+They worked concrete cases through it and reported faults with a failing case each.
+The table keeps every finding, the fix, and the test or run that covers it. Bench runs
+are named by their ``+test`` plusarg (``doc/verification.rst``).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The release cleared the count that the readout compares against, so at full
+       load only 4 of 128 segments got through.
+     - The released counts are copied into a readout count register, then cleared.
+     - Bench ``workload`` (128 segments per crossing, every primitive checked)
+   * - DR-2
+     - high
+     - A CRC word in its slot's release cycle had no defined order, so a crossing could
+       leave 16 crossings late under the wrong number.
+     - A frame commits only if its CRC word comes before the release cycle. Later, it
+       is dropped and counted as late.
+     - Murphi models; bench ``depth`` (CRC one cycle before, in and after the release)
+   * - DR-3
+     - high
+     - Lowering the depth from 10 to 5 left stale committed slots that later left as
+       wrong crossings.
+     - Every phase 0 clears all slots of age D or more, and 16 releases after a depth
+       change are suppressed.
+     - Murphi models; bench ``depth``
+   * - DR-4
+     - medium
+     - A second frame for a committed slot overwrote entries before its CRC failed.
+     - Header checks drop the whole frame before any write.
+     - Bench ``errors`` (corrupted header crossing number)
+   * - DR-5
+     - high
+     - Two unmatched candidates (MQ 0) became a MAX pair by the index tie-break.
+     - MAX and PAIR require MQ above zero, and a pair needs both members present,
+       in the specification, model and RTL alike.
+     - Model unit cases; bench ``cancel`` (sparse crossing, empty slots)
+   * - DR-6
+     - high
+     - The LUT address held chamber and strip only, so two muons in one chamber got the
+       same eta and one was cancelled as a ghost.
+     - The LUT is addressed by chamber and upper wire-group bits, and one more stage
+       adds strip and lower wire-group bits.
+     - Model unit case; bench ``cancel`` (same chamber, different wire group)
+   * - DR-7
+     - high
+     - Differences, windows and MQ in one cycle needed 805 to 845 ps at SS, and binary
+       row trees 1,275 ps in two cycles.
+     - MQ over two cycles with clipped differences, 4-input row trees over two
+       cycles, latency 11 of 13.
+     - Placed timing at SS (``runs/``); bench ``workload`` latency figure
+   * - DR-8
+     - high
+     - A core reset alone let the fabric stall the bus and replay a transfer on reset
+       registers, and a 2 ns reset could be missed.
+     - A core-in-reset flag set asynchronously by ``rst_core_n``; forwarded
+       transfers end with ERROR; the core half waits to see the request low.
+     - Bench ``core_reset``
+   * - DR-9
+     - high
+     - A fabric reset during a LUT write cleared the held address, so a wrong LUT word
+       was written.
+     - The core half captures address, data and direction at the synchronized
+       request's edge; the fabric raises a request only while the acknowledge is low.
+     - Bench ``fabric_reset``
+   * - DR-10
+     - medium
+     - A ``link_bc0`` one crossing early moved the count under committed slots.
+     - A disagreeing ``link_bc0`` is counted; the count moves only when the same
+       offset repeats one orbit later; a relock flushes and suppresses 16 releases.
+     - Bench ``bc0``
+   * - DR-11
+     - medium
+     - An asynchronous reset just before a LUT write edge could corrupt a LUT entry.
+     - Reset synchronizers and synchronous resets everywhere but the core-in-reset
+       flag.
+     - Bench ``core_reset``; sign-off crossings check
+   * - DR-12
+     - medium
+     - Output multiplexers in the left band needed 1.7 times its vertical tracks.
+     - Multiplexers sit beside the cancel input registers; only output registers fill
+       the left band.
+     - Global-route congestion of the placed run (``runs/``)
+   * - DR-13
+     - medium
+     - The ghost-cancel network needs about twice the area the first floorplan gave it.
+     - It takes the central block across both bands.
+     - Placement density of the placed run (``runs/``)
+   * - DR-14
+     - medium
+     - N = 6 gives about the whole one-level cell ceiling before placement adds buffers.
+     - N is chosen by the placed count that each N gives.
+     - First synthesis and placement counts (``runs/``)
+   * - DR-15
+     - medium
+     - SRAM pin edges could not face the unpackers, and 4.9 um channels left no room
+       for hold buffers.
+     - Station tiles of back-to-back SRAM pairs with pins facing 10 um channels.
+     - Placed run and the hold-buffer count after the clock tree (``runs/``)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan found five more cases. Four held for the plan and were
+fixed. The fourth case held as well, and its fix is part of the timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - After a fabric reset, the acknowledge of an old LUT read that was still waiting
+       for a free phase completed the new access.
+     - The core half finishes an access whose request fell without an acknowledge, and
+       only then takes the waiting request.
+     - Bench ``fabric_reset``
+   * - R2-2
+     - high
+     - A transfer in the first cycle after ``ahb_hresetn`` rose was accepted by the bus
+       while the synchronized slave was still in reset, and was lost.
+     - The slave is reset directly and synchronously by ``ahb_hresetn``.
+     - Bench ``fabric_reset``
+   * - R2-3
+     - medium
+     - The asynchronously set core-in-reset flag reached several slave flops inside
+       their setup window.
+     - The flag passes ``sync_2ff`` on ``ahb_hclk`` before any slave logic uses it.
+     - Sign-off crossings check; bench ``core_reset``
+   * - R2-4
+     - medium
+     - After a core reset the block sent wrongly numbered empty crossings with
+       ``prim_valid`` until the timer locked.
+     - Releases are suppressed until the first ``link_bc0`` locks the timer, and for
+       16 releases after that.
+     - Bench ``core_reset``
+   * - R2-5
+     - high
+     - A short core reset cleared the request synchronizer, which then showed a false
+       new request, so an access answered with ERROR was executed afterwards.
+     - The core-side request synchronizer has no reset.
+     - Bench ``core_reset`` (short reset)
+
+Review of the reset, handshake and lock changes
+-----------------------------------------------
+
+The fixes above changed the architecture: the fabric side is reset directly by
+``ahb_hresetn``, both handshake synchronizers lost their reset, the core half
+finishes an abandoned access silently, and the timer starts unlocked after a core
+reset. A reviewer who had only the requirements and the change worked cases through
+it. Checked and found sound in the same review: the transfer at the first edge after
+a fabric reset, the ``ahb_hresetn`` budget (2.28 ns), operand stability at capture,
+core reset with a request high, the flag's release order, a 1 ns core reset, wait
+states (about 13 in steady state), the 16 suppressed releases after a lock, and depth
+changes in either direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - high
+     - A one-cycle fabric reset while a LUT write waits, then a write to another LUT:
+       capturing the new request at its edge would hand the old access new operands,
+       and ignoring it would hang the bus.
+     - Already held: the core half takes a waiting request only after the abandoned
+       access has finished, from operands that the fabric still holds.
+     - Bench ``fabric_reset``
+   * - R3-2
+     - high
+     - A one-cycle fabric reset with an acknowledge still in the synchronizer: the
+       first read after the reset completed with the old read's data.
+     - The fabric raises no request for three cycles after its reset.
+     - Bench ``fabric_reset``; the bus bench caught the fault with the wait removed
+   * - R3-3
+     - medium
+     - A core reset in the fabric cycle after a read's acknowledge cleared the read
+       data before the fabric sampled it.
+     - Already held: the read data register has no reset and loads only when a read
+       completes.
+     - Bench ``core_reset``
+   * - R3-4
+     - medium
+     - AHB-Lite allows ``ahb_hresetn`` to fall asynchronously, and reset skew could
+       forward a request with a half-cleared address.
+     - None in the block. Integration must assert and release ``ahb_hresetn``
+       synchronously to ``ahb_hclk``, as ``doc/integration.rst`` states, because
+       ASAP7 scan flops have no asynchronous reset.
+     - Port budget of ``ahb_hresetn`` in the sign-off timing check
+   * - R3-5
+     - low
+     - An IDLE or BUSY transfer while the core is in reset would get ERROR.
+     - Already held: only NONSEQ and SEQ transfers are taken.
+     - Bench ``ahb``
+   * - R3-6
+     - low
+     - A transfer ended with ERROR by a core reset may still have been carried out.
+     - Stated in ``doc/interface.rst``: software rewrites such a transfer.
+     - Bench ``core_reset``
+   * - R3-7
+     - low
+     - Two depth writes in one crossing (10, then the depth in effect) could leave a
+       depth other than the last written.
+     - Already held: the timer compares the written depth with the depth in effect at
+       each phase 0.
+     - Bench ``depth``
+   * - R3-8
+     - low
+     - Words of a frame open across the first lock were not specified.
+     - Stated in ``doc/interface.rst``: they are ignored without a count, and a header
+       in the lock cycle is kept.
+     - Bench ``core_reset``
