@@ -1,0 +1,57 @@
+# gatesyn script for mpu: gatesyn tools/synth.tcl PLATFORM_DIR OUTPUT_DIR
+# Run from the repository root.
+
+lassign $argv platform out
+source $platform/files.tcl
+file mkdir $out
+
+# Sources in design.json order
+set stream [open design.json]
+set design [read $stream]
+close $stream
+regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
+set sources [regexp -all -inline {[^"\s,]+\.s?v} $file_list]
+regexp {"top"\s*:\s*"([^"]+)"} $design -> top
+
+# Libraries at the slow corner
+# LVT first, since the first file sets the units. SLVT goes beside it, and the
+# SRAM views, which are in ns, come last.
+read_liberty $lib(slow,L)
+read_liberty $lib(slow,SL)
+read_liberty [list $kit_dir/lib/NLDM/fakeram7_128x64.lib $kit_dir/lib/NLDM/fakeram7_256x32.lib]
+read_lef $tech_lef
+read_lef [list $cell_lef(L) $cell_lef(SL) $macro_lef(fakeram7_128x64) $macro_lef(fakeram7_256x32)]
+flow_source $rc_tcl
+
+# Cells kept out
+# The platform bars the smallest drives to ease congestion. Scan flops and clock
+# gates are put in by layout and the RTL alone. Every other flop must have a
+# scan twin, so DFFHQx4, falling-edge flops and latches are barred. The one
+# flop with an asynchronous set (DFFASRHQNx1) stays allowed for the
+# core-in-reset flag, which is not on a chain.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+set_thread_count 8
+
+# Registers stay as written, so that equivalence and the RTL checks pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units stay named in the flat netlist, for counts and placement by unit.
+# Logic is shared across borders, but not between the copies of the link and
+# station units: those sit at their own SRAMs, and logic shared among all
+# sixteen links would pull them together across the die.
+set_keep_hierarchy -all -across
+set_keep_hierarchy {link_unpacker align_buffer station_converter}
+
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff constraints/mpu_func.sdc
+synthesize -stages $out/1_synth_stages
+
+report_results
+write_netlist -flat -paths $out/1_synth.v
+report_cell_usage -flat > $out/1_synth_cells.txt
+report_estimate -path_count 4 > $out/1_synth_estimate.txt
+report_checks -path_count 20 > $out/1_synth_paths.txt
+write_register_record -flat $out/1_synth_registers.tsv
