@@ -1,0 +1,192 @@
+Floorplan of the mpu block
+==========================
+
+The mpu block is an L: a rectangle with its top right corner cut away for the
+link receiver, which sits in that notch at chip level. Data enters on the two
+inner edges of the notch, flows through the four station tiles that wrap
+around it, crosses the ghost-cancel network in the middle of the die and
+leaves on the left edge. The AHB-Lite port, the scan ports, the core clock and
+the core reset are on the bottom edge.
+
+.. code-block:: text
+
+   +----------------------------------------------+-------------------+
+   | output      ghost cancel      LUT0  [st. 0 ] |                   |
+   | registers   and output              [      ] |      notch        |
+   | (left       multiplexers      LUT1  [st. 1 ] |  (link receiver)  |
+   |  edge)                              [      ] |                   |
+   |                                       +------+-+------+----+-----+
+   |                                       | [st. 2 ]   [st. 3 ]      |
+   |                                       | [      ]   [      ]      |
+   |             AHB slave, bridge, csr    | LUT2       LUT3          |
+   +----------------------------------------------------------------- +
+
+Outline
+-------
+
+The die is the bounding box of the L, and the notch takes one third of its
+width and half of its height. The notch is kept free of everything: it has no
+rows, a hard placement blockage covers it, and every routing and cut layer has
+an obstruction over it, so neither cells, nor the power grid, nor signal wires
+enter it. Rows stop 0.54 um short of it, so that no rail runs along its edge.
+
+The height is set by the station tiles. West of the notch two tiles stand one
+above the other, each two SRAM rows of 21.6 um, and their pins have to land on
+M4 tracks, which costs up to one half track between rows. The band above the
+notch's lower edge must therefore be at least 86.45 um high inside the core.
+With a core margin of 1.08 um that gives a notch of 87.48 um (324 rows) and a
+die 174.96 um high.
+
+The width then follows from the utilization of 56% over the L. With a core
+margin m, width W and height H, the area of the L inside the core is
+
+.. math::
+
+   A_L = (W - 2m)(H - 2m) - (W/3 - m)(H/2 - m) = 144\,W - 279.9\ \mathrm{um^2}
+
+for H = 174.96 um. The utilization counts the synthesized netlist's cells and
+the SRAMs at their LEF size, before scan flops, taps and repair buffers go in.
+At the first synthesis (``BEST_N`` = 5) that was 14,231 um2 of cells and
+7,183 um2 of SRAMs, so A_L must be 38,239 um2 and W comes to 267.5 um. We take
+267.30 um, the nearest width whose third is a whole number of rows, so every
+value in ``flow/floorplan.cfg`` is a multiple of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - die
+     - 267.30 x 174.96 um
+   * - notch
+     - 89.10 x 87.48 um, at the top right corner
+   * - core margin
+     - 1.08 um
+   * - L inside the core
+     - 38,211 um2
+   * - utilization at the first synthesis
+     - 56.0%
+
+The outline is fixed at RTL freeze. Until then ``checks/floorplan_check.py``
+recomputes the utilization from the current netlist and fails when it is more
+than one point away from 56%, which means ``flow/floorplan.cfg`` needs the
+width worked out again with the formula above.
+
+Station tiles
+-------------
+
+Each link has one fakeram7_128x64 as its alignment buffer. That SRAM has all
+its signal pins on one 21.6 um edge, on M4. The four SRAMs of a station form a
+2 x 2 block of back-to-back pairs: the west column (R0 below MX) has its pins
+on its west edge, the east column (MY below R180) on its east edge. Every pin
+edge thus faces a logic channel of 10 um, which holds the unpacker of that
+link, the write hold and readout registers and room for about five hold
+buffers on each SRAM input. No SRAM pin edge faces another macro within that
+distance.
+
+Stations 0 and 1 stand west of the notch's vertical edge, station 0 on top,
+with a 2 um strip beside the notch for the link input registers and the 10 um
+east channel. Their LUT SRAMs (fakeram7_256x32, pins on the west edge) stand
+further west, 14 um from the block, with their pins towards the converter
+logic and the ghost-cancel network. Stations 2 and 3 stand south of the
+notch's horizontal edge, with 20 um between them for the two channels that
+face each other, and with their LUT SRAMs below them, in the west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Links (top row, bottom row)
+     - Block (lower left)
+     - LUT (lower left)
+   * - 0
+     - 0 east, 1 west; 2 east, 3 west
+     - (132.76, 130.66)
+     - (110.40, 131.23)
+   * - 1
+     - 4 east, 5 west; 6 east, 7 west
+     - (132.76, 87.41)
+     - (110.40, 88.03)
+   * - 2
+     - 8 west, 10 east; 9 west, 11 east
+     - (169.34, 43.15)
+     - (169.34, 1.10)
+   * - 3
+     - 12 west, 14 east; 13 west, 15 east
+     - (222.78, 43.15)
+     - (222.78, 1.10)
+
+The lanes of stations 0 and 1 come down the notch edge, so the top row takes
+the lower lanes and the east column, next to the pins, takes the lower lane of
+each row. The lanes of stations 2 and 3 run away from the corner, so the west
+column takes the lower two lanes. ``flow/macros.tcl`` finds each SRAM by its
+master and its link or station index in the instance name, places it, and then
+moves it down or up by less than one track so that its pins lie on M4 tracks.
+
+The ghost-cancel network needs most of the die and is left to the placer in
+the open area west and south of the tiles, where its all-to-all candidate bus
+has the most room. Synthesis keeps the borders of the link and station units,
+so that each copy keeps its own logic next to its own SRAM instead of sharing
+logic with the other fifteen across the die.
+
+Pins
+----
+
+Pins on the upright edges are on M4 and those on the horizontal edges on M5,
+each on a track. M6 and M7 carry the power straps, so no pin uses them. Pins on
+the notch stand 0.144 um back from its obstructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Order
+   * - notch, vertical
+     - lanes 0 to 7 (``link_data``, ``link_valid``, ``link_sof``)
+     - lane 0 at the top, each lane's data from bit 15 down, then valid and
+       start of frame
+   * - notch, inner corner
+     - ``link_bc0``
+     - 0.5 um above the corner
+   * - notch, horizontal
+     - lanes 8 to 15
+     - lane 8 at the corner, away from it in lane order
+   * - left
+     - ``prim_valid``, ``prim_crossing``, ``prim_data``
+     - ``prim_valid`` at the top, ``prim_data[0]`` at the bottom
+   * - bottom, centre
+     - ``clk_core``, ``rst_core_n``
+     - ``clk_core`` at the middle of the die's width
+   * - bottom, left of centre
+     - AHB-Lite
+     - read data and response first, ``ahb_hclk`` nearest the centre
+   * - bottom, right of centre
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - each chain's input beside its output
+
+Scan
+----
+
+Synthesis maps every register to DFFHQNx1 to x3, which have the scan twins
+SDFHx1 to x3; the two asynchronously set flops of the core-in-reset flag are
+the only others and stay off the chains. After the floorplan, each DFFHQN is
+rebuilt as the SDFH of the same drive and Vt under its own name, with SE on
+``scan_en``. SDFH has only QN, so every stage of a chain inverts.
+
+After a first placement by wire length the chains are cut by place. Chains 0
+to 14 take the ``clk_core`` flops in upright columns of equal count, about
+1,180 each; chain 15 takes the 88 ``ahb_hclk`` flops. Each chain runs up the
+left half of its column and down the right half, so both its ends lie near the
+scan pins. No chain ends on the first stage of a synchronizer. ``scan_en``
+gets a buffer tree in the placement's electrical repair.
+
+Clocking
+--------
+
+The ``clk_core`` root enters at the bottom centre and its tree is balanced
+across the whole L, because registers on port paths sit both at the notch (link
+inputs) and at the left edge (primitive outputs), and port paths allow 30 ps of
+skew. The SRAM clock pins are hung on the register tree rather than on a
+macro tree of their own. ``ahb_hclk`` has a small tree near the bottom edge,
+where the AHB slave and the fabric half of the bridge sit.
