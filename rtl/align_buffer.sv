@@ -12,8 +12,8 @@ module align_buffer
   input  logic clk,
   input  logic reset,
   input  logic [5:0] phase,
-  input  logic [3:0] sequence_number,
-  input  logic [3:0] depth,
+  input  logic [3:0] release_slot,
+  input  logic [15:0] stale_slots,
   input  logic release_strobe,
   input  logic flush,
   input  logic write_valid,
@@ -29,25 +29,13 @@ module align_buffer
 
   localparam logic [1:0] READ_LANE = 2'(LINK % LINKS_PER_STATION);
 
-  // Slot ages
-  logic [3:0] released_slot;
-  logic [15:0] stale;
-
-  assign released_slot = sequence_number - depth;
-
-  always_comb begin
-    for (int slot = 0; slot < SEQUENCE_SLOTS; slot++) begin
-      stale[slot] = 4'(sequence_number - 4'(slot)) >= depth;
-    end
-  end
-
   // Slot table
   // Counts are only read through the committed flag, so they need no clear.
   logic [3:0] slot_count [SEQUENCE_SLOTS];
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SEQUENCE_SLOTS; slot++) begin
-      if (reset || flush || (release_strobe && stale[slot])) begin
+      if (reset || flush || (release_strobe && stale_slots[slot])) begin
         slot_committed[slot] <= 1'b0;
       end else if (commit_request && commit_slot == 4'(slot)) begin
         slot_committed[slot] <= 1'b1;
@@ -63,16 +51,26 @@ module align_buffer
     end
   end
 
-  // Readout count
+  // Readout count and slot
   logic [3:0] readout_count;
+  logic [3:0] readout_slot;
+  logic [3:0] read_slot;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       readout_count <= 4'd0;
     end else if (release_strobe) begin
-      readout_count <= slot_committed[released_slot] ? slot_count[released_slot] : 4'd0;
+      readout_count <= slot_committed[release_slot] ? slot_count[release_slot] : 4'd0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (release_strobe) begin
+      readout_slot <= release_slot;
+    end
+  end
+
+  assign read_slot = release_strobe ? release_slot : readout_slot;
 
   // Read schedule
   // A held write always drains in the next cycle. The only read that can meet it is
@@ -115,7 +113,7 @@ module align_buffer
 
   assign sram_enable = !reset && (read_issue || hold_valid || write_valid);
   assign sram_write = !read_issue && (hold_valid || write_valid);
-  assign sram_address = read_issue ? {released_slot, phase[4:2]} : hold_valid ? hold_address : write_address;
+  assign sram_address = read_issue ? {read_slot, phase[4:2]} : hold_valid ? hold_address : write_address;
   assign sram_write_data = {hold_valid ? hold_data : write_data, (SEG_QUALITY_LO)'(0)};
 
   sram_128x64 u_sram (

@@ -15,6 +15,8 @@ module crossing_timer
   output logic [11:0] crossing,
   output logic [3:0] sequence_number,
   output logic [3:0] depth,
+  output logic [3:0] release_slot,
+  output logic [15:0] stale_slots,
   output logic release_strobe,
   output logic flush,
   output logic close_strobe,
@@ -119,6 +121,29 @@ module crossing_timer
     if (disagree) begin
       pending_phase <= previous_phase;
       pending_crossing <= previous_crossing;
+    end
+  end
+
+  // Released slot and stale slots
+  // Every release follows a crossing start, which steps the sequence number and loads
+  // the depth from depth_setting. We form the next release's slot and stale mask one
+  // cycle ahead from those same values, so that the sixteen alignment buffers get them
+  // from registers instead of a subtract and compare after a long broadcast.
+  logic [3:0] sequence_ahead;
+
+  assign sequence_ahead = sequence_number + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_slot <= 4'd0 - DEPTH_RESET;
+      for (int slot = 0; slot < SEQUENCE_SLOTS; slot++) begin
+        stale_slots[slot] <= 4'(4'd0 - 4'(slot)) >= DEPTH_RESET;
+      end
+    end else begin
+      release_slot <= sequence_ahead - depth_setting;
+      for (int slot = 0; slot < SEQUENCE_SLOTS; slot++) begin
+        stale_slots[slot] <= 4'(sequence_ahead - 4'(slot)) >= depth_setting;
+      end
     end
   end
 

@@ -72,6 +72,8 @@ module mpu
   logic [5:0] phase;
   logic [CROSSING_BITS-1:0] crossing;
   logic [3:0] sequence_number;
+  logic [3:0] release_slot;
+  logic [15:0] stale_slots;
   logic [3:0] depth;
   logic [3:0] depth_setting;
   logic release_strobe;
@@ -92,6 +94,8 @@ module mpu
     .crossing(crossing),
     .sequence_number(sequence_number),
     .depth(depth),
+    .release_slot(release_slot),
+    .stale_slots(stale_slots),
     .release_strobe(release_strobe),
     .flush(flush),
     .close_strobe(close_strobe),
@@ -150,8 +154,8 @@ module mpu
       .clk(clk_core),
       .reset(core_reset),
       .phase(phase),
-      .sequence_number(sequence_number),
-      .depth(depth),
+      .release_slot(release_slot),
+      .stale_slots(stale_slots),
       .release_strobe(release_strobe),
       .flush(flush),
       .write_valid(write_valid),
