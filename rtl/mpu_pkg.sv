@@ -5,7 +5,7 @@ package mpu_pkg;
   localparam int LINKS = 16;
   localparam int STATIONS = 4;
   localparam int LINKS_PER_STATION = 4;
-  localparam int BEST_N = 5;
+  localparam int BEST_N = 4;
   localparam int CANDIDATES = STATIONS * BEST_N;
   localparam int SLOTS_OUT = 16;
 
