@@ -54,9 +54,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=depth",
+      "+test=bc0",
+      "+test=cancel",
+      "+test=random",
+      "+test=ahb",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -368,6 +368,13 @@ Requests that meet
        of L is seen by that release; for one that completes during L the order is free.
    * - LUT read and lookup
      - Both see the same contents. A LUT access waits for at most one crossing.
+   * - ``WINDOW`` or ``WEIGHT`` write and the cancel
+     - The lists that close after the write completes on the bus use the new value.
+       For a list that closes while the write is in flight, the order is free.
+   * - LUT access or depth write while the timer is unlocked
+     - The timer runs freely while unlocked, so both are served as when locked.
+   * - Relock between the list close and ``prim_valid``
+     - The primitives of that release still appear.
    * - Counter clear and increment in one cycle
      - The clear wins: the counter reads zero and the event is not counted.
    * - Two links' events of one type in one cycle
@@ -393,8 +400,10 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 an ``ahb_hclk`` edge. The slave holds ``ahb_hreadyout`` low until the access is done in
 the core domain, then completes it with OKAY and, for a read, the data. An ERROR
 response takes two cycles with ``ahb_hresp`` high, the first with ``ahb_hreadyout``
-low. A register access takes about 6 ``ahb_hclk`` cycles and a LUT access up to
-about 13; the bench must not depend on the exact count.
+low. A register access completes within 10 ``ahb_hclk`` cycles of its address phase
+and a LUT access within 16. The first access after a fabric reset that cut an access
+short can take up to 16 cycles more, because the core half finishes the old access
+first.
 
 Resets
 ------
@@ -414,8 +423,14 @@ rewrites a transfer that a core reset ended with ERROR. After the
 reset, the core half takes no access until it has seen the core-in-reset flag set and
 cleared again with the request low. A transfer just after power-up gets ERROR while
 the flag is still set. Link inputs are ignored while the core is in reset. The fabric side
-sees the core reset through a flag that ``rst_core_n`` sets asynchronously; while it
-is set, every transfer, including one already waiting, ends with ERROR. The flag is
+sees the core reset through a flag that ``rst_core_n`` sets asynchronously and that
+reaches the slave through a synchronizer, at most three ``ahb_hclk`` edges after the
+fall. From then on, every transfer, including one already waiting, ends with ERROR. A
+transfer whose acknowledge reaches the slave before the flag ends with OKAY, although
+the reset may clear what it wrote.
+
+Let F be the first ``clk_core`` edge at which ``rst_core_n`` is sampled low. Link words
+sampled from edge F+1 on are ignored, and the outputs are zero after edge F+2. The flag is
 released two ``ahb_hclk`` edges after ``rst_core_n`` rises and reaches the slave two
 edges later, so a transfer whose address phase is sampled from the fifth
 ``ahb_hclk`` edge after the rise completes normally (one edge later if the rise falls

@@ -1,0 +1,236 @@
+Verification
+============
+
+We verify the block at its ports against a reference model written from
+``doc/interface.rst``. The model, ``model/mpu_model.py``, is a cycle model of what the
+ports show: which frames commit given the cycles of their words, the release in phase 0,
+the primitives and ``prim_valid`` in phase 17 of the next crossing, the counters, the
+registers, the resets and the suppressed releases. It knows nothing of the pipeline
+inside. It takes N from ``BEST_N`` in ``rtl/mpu_pkg.sv``, and its pair logic is the MAX,
+DIS and PAIR matrices over all pairs, exactly as the interface states them.
+
+``model/gen_cases.py`` builds the stimulus of each testbench run, runs the model on it
+and writes both into ``tests/cases/RUN/``. The testbench ``tb/mpu_tb.sv`` (top
+``mpu_tb``) reads the run named by ``+test=RUN``, drives the ports cycle by cycle and
+compares every primitive, every ``prim_valid`` cycle and every bus response with the
+model. It prints ``BENCH PASS`` last only when everything matched.
+
+Reference model and cases
+-------------------------
+
+The model is stepped once per ``clk_core`` cycle. Register writes are given to it as the
+cycle in which they land in the core domain. A write that lands in cycle w takes effect
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Effect of a write landing in cycle w
+   * - ``DEPTH``
+     - From the first phase 0 after w
+   * - ``WINDOW``, ``WEIGHT``
+     - For every list that closes after w
+   * - ``LUT``
+     - For every release whose phase 4 comes after w
+   * - counters
+     - Cleared at the end of w, after the events of w, so the clear wins
+
+The generator knows only when an access may start and how long it may take, so a write
+can land anywhere in a window of cycles. When the outcome depends on where it lands, the
+generator runs the model once for each distinct landing and merges the results. Each
+expected pulse and each expected read carries a mask of the landings it belongs to. The
+testbench starts with all of them possible and drops those the block contradicts. A
+mismatch is reported when none is left. Runs with depth changes use this, because the
+16 suppressed releases show exactly which phase 0 the new depth took.
+
+Each run folder contains seven files, each opening with a comment that it is generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Content
+   * - ``meta.hex``
+     - Table sizes, last cycle, landing mask, workload crossings
+   * - ``frames.hex``, ``words.hex``
+     - Link records (start cycle, link, flags, word count, offset, 64-cycle valid
+       pattern) and their words. A new record on a link replaces the one before.
+   * - ``events.hex``
+     - ``link_bc0``, ``rst_core_n`` edges and stretches where outputs are not judged
+   * - ``ops.hex``
+     - Bus accesses with start cycle, latest end, data, address, size and flags
+   * - ``prims.hex``
+     - Expected pulses: cycle, landing mask, crossing, repeat count and 16 primitives
+   * - ``ahb.hex``
+     - Expected responses and read ranges of each access, with landing masks
+
+Cases are regenerated with ``python3 model/gen_cases.py`` (all runs) or with run
+names as arguments. The files must never be edited by hand. The model's unit cases run
+with ``python3 -m pytest model/test_model.py``. They cover the two CRC examples of the
+interface, a sparse crossing and empty slots, two segments of one chamber that differ
+only in wire group, the tie orders of MQ, quality, rank and best-N insertion, a frame
+at phase 0 that commits at depth 1, a frame that stays late when the depth is raised,
+and the uncounted ``link_bc0`` that relocks.
+
+Testbench
+---------
+
+``clk_core`` runs at the period given by ``+period_ns`` and ``ahb_hclk`` at 4 ns with
+its first rising edge at 1.7 ns, so the two clocks drift against each other. Link
+inputs, ``link_bc0`` and ``rst_core_n`` are driven at the falling edge of ``clk_core``,
+and the outputs are sampled at the same falling edge. Outside the pulses the outputs
+must hold their last value. From four cycles after ``rst_core_n`` falls they must be
+zero until the first pulse.
+
+The bus master is AHB-Lite on ``ahb_hclk``. It drives at the falling edge and samples at
+the rising edge. It issues single transfers, pipelined transfers in the data phase of
+the one before, SEQ transfers, IDLE transfers with ``ahb_hsel`` high, and transfers to
+another slave whose wait states hold ``ahb_hready`` low while an access to the block is
+already on the bus. It checks the two-cycle ERROR response, zero-wait OKAY for IDLE,
+``ahb_hreadyout`` high and ``ahb_hresp`` low during a fabric reset, and every read
+value. An access to the registers must end within 10 ``ahb_hclk`` cycles and one to the
+LUT within 16. The cases are scheduled on these bounds, and a slower access fails
+the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 16 9 9
+
+   * - Run
+     - What it covers
+     - Review items
+     - Cycles
+     - CPU (s)
+   * - ``workload``
+     - Full load: 16 links, 8 segments each, 34-word frames back to back, 48
+       crossings of muons, ghosts and noise. Prints the figures.
+     - DR-1, DR-7
+     - 9,080
+     - 0.13
+   * - ``errors``
+     - Every error event, two links with one event in the same cycle, a duplicate of a
+       committed slot, ``link_sof`` without ``link_valid``, a frame that stays late
+       when the depth is raised, counters read, cleared and saturated, and a clear
+       during a stream of events
+     - DR-4
+     - 9,194
+     - 0.14
+   * - ``core_reset``
+     - Core reset in mid traffic with a LUT write in flight, an access during the
+       reset, a header one cycle early and a frame at E+2, an access at the fifth
+       ``ahb_hclk`` edge, the 16 suppressed releases after the lock, and a
+       two-cycle reset just after the address phase of a register write
+     - DR-8, DR-11, R2-3 to R2-5
+     - 6,120
+     - 0.08
+   * - ``fabric_reset``
+     - Fabric reset in mid traffic during a LUT write wait and during a LUT read wait,
+       then accesses in the first cycle after ``ahb_hresetn`` rises
+     - DR-9, R2-1, R2-2
+     - 3,830
+     - 0.05
+   * - ``depth``
+     - Depth 10 with links up to eight crossings late, lowered to 5 and raised to 10
+       under traffic, and CRC words one cycle before, in and after the release
+     - DR-2, DR-3
+     - 6,127
+     - 0.08
+   * - ``bc0``
+     - ``link_bc0`` early once and at points that share only the crossing or only the
+       phase of the one before, on time at the start of an orbit, then early by the
+       same offset in two orbits. The relock comes during a readout, with frames
+       committed, and with frames in progress on every link whose segments complete
+       in each of the four cycles before it, as in the counterexamples of the
+       alignment models.
+     - DR-10
+     - 376,240
+     - 4.78
+   * - ``cancel``
+     - Sparse crossing, empty slots, one chamber with two wire groups, ties in MQ,
+       quality, rank and best-N, a chain of four, phi at the ends of its range,
+       window edges, the MQ floor, window and weight changes, more than 16 survivors,
+       44 crossings in which most of the 4N candidates match each other, many of
+       them at the window edges, and a sweep that brings each pair of candidates and
+       a third one close, under wide windows and at the reset values
+     - DR-5, DR-6
+     - 45,407
+     - 0.64
+   * - ``random``
+     - 80 crossings at depth 4 with gaps, latencies, stray words and random errors
+     -
+     - 7,540
+     - 0.12
+   * - ``ahb``
+     - Every register read and write, every ERROR case, a write of the depth in
+       effect, LUT write and read in every station, pipelined and SEQ transfers, IDLE
+       with select, another slave's wait states
+     -
+     - 11,694
+     - 0.16
+   * - ``reset_race``
+     - Two-cycle core resets two and three ``ahb_hclk`` cycles into the wait of a
+       register write
+     - DR-8
+     - 702
+     - 0.01
+
+All ten runs together take about 6.2 s of processor time in Verilator. Without
+``reset_race`` they reach 99.8% of the RTL's lines and 99.2% of its branches, and the
+sign-off mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control
+logic. The points left uncovered are the ``scan_mode`` bypass of the reset synchronizer
+and one default case.
+
+Figures
+-------
+
+The ``workload`` run prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Figure
+     - Value
+     - Measured as
+   * - ``crossing_cycles``
+     - 35
+     - Largest gap between successive pulses while traffic is sustained
+   * - ``segments_per_crossing``
+     - 128
+     - Sum of the 16 ``SEGMENTS`` counters after 48 crossings, divided by 48
+   * - ``cancel_sort_latency_cycles``
+     - 12
+     - Pulse phase minus 5, the phase in which the lists close
+   * - ``traffic_begin_ns``, ``traffic_end_ns``
+     - 4,169, 5,428
+     - The stretch of full load, for the power window
+
+Open points of the interface
+----------------------------
+
+The interface does not say when a ``WINDOW`` or ``WEIGHT`` write is used. The model
+uses it for the lists that close after it lands, and the landing masks cover every
+crossing it may hit. The cases never touch the LUT before the timer locks, because the
+interface does not say whether an access waits for the lock.
+
+A register write that a core reset cuts two or three ``ahb_hclk`` cycles into its wait
+is answered with OKAY by the block, at the second or third edge after ``rst_core_n``
+falls. The interface says that every waiting transfer ends with ERROR, and
+``reset_race`` holds the block to that, so this run fails until one of the two
+changes.
+
+Known misses
+------------
+
+* A counter clear and an increment in the same cycle cannot be placed from the ports,
+  because the latency from the bus to the core is not fixed. The ``errors`` run clears
+  during a stream of events and checks the count against the range of landing cycles.
+* ``SEGMENTS`` wrapping at 16 bits needs 8,192 full crossings and is not run.
+* A relock between the list close and the pulse is not run.
+* Access latencies are checked only against the bounds above.
