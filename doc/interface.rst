@@ -206,8 +206,9 @@ Once locked, a ``link_bc0`` in phase 0 of crossing 0 agrees and changes nothing.
 ``link_bc0`` at any other point is counted in ``ERR_BC0`` and ignored, unless the
 previous ``link_bc0`` disagreed at exactly the same crossing and phase. That second
 sighting relocks the timer to it and is not counted. A relock drops every frame in
-progress without a count, clears every slot and candidate list, discards the release
-whose lists are still open, and suppresses 16 releases. A header in the relock cycle
+progress without a count, clears every slot and candidate list, discards every release
+whose lists are still open (two of them for a relock in phases 1 to 5), and suppresses
+16 releases. A header in the relock cycle
 itself belongs to the new crossing 0 and is kept. A missing ``link_bc0`` changes
 nothing.
 
@@ -239,10 +240,11 @@ At the CRC word the first that applies decides:
 ``link_sof`` counts only together with ``link_valid``. A header word inside an open
 frame counts ``ERR_SOF``, drops the open frame, and starts a new frame. A frame that
 is dropped at its header ends there, so its remaining words are ignored and the next
-header is not an ``ERR_SOF``. Each dropped frame counts exactly one error.
+header is not an ``ERR_SOF``. Each frame that a check drops counts exactly one error.
 
 Lateness is decided in phase 0: once the age of an open frame's crossing reaches the
-depth in effect, the frame is late, even if a larger depth is written afterwards.
+depth in effect, the frame is late and stays late, even if a larger depth is written
+afterwards or the orbit comes round to its crossing number again.
 
 A link is aligned when its latency plus the frame fits in D crossings. With no
 latency, a frame for crossing c whose header is at the port in phase 0 of crossing c

@@ -114,6 +114,12 @@ port. Each link's SRAM is read once every four cycles during the readout, and
 segments complete at most once every four cycles, so a write that collides with its
 link's read waits one cycle in a single hold register.
 
+The readout compares each entry with the readout count in the cycle its SRAM data
+returns, because the count copied in phase 0 is only visible from phase 1. A relock
+can put phase 0 one cycle after a read, so the readout makes no read in the cycle of a
+lock or relock, whose slot has just been flushed. With that rule the single hold
+register is enough.
+
 The two Murphi models in ``murphi/`` check these rules (``alignment_models.rst``).
 
 Station converters
