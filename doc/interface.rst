@@ -282,7 +282,8 @@ the greater, as the reference's inverted GE terms do.
 
 The reference counts a pair when either member has a non-zero transverse momentum.
 An empty candidate has no coordinates, so we count a pair only when both members are
-present. Each PAIR cancels its lower-quality member, or the higher-indexed one on
+present. Two PAIRs never share a member, since each would have to beat the other.
+Each PAIR cancels its lower-quality member, or the higher-indexed one on
 equal quality. The surviving candidates are ranked by quality, ties to the lower
 index, and the survivor of rank k (0 to 15) goes to slot k. Survivors of rank 16 and
 above are dropped.

@@ -148,11 +148,11 @@ loads once per crossing and sits behind its own clock gate.
    * - Cycle after close
      - Stage
    * - 1
-     - Pair differences, clipped to the window width, and window flags
+     - Window flags, weighted differences, quality order of each pair
    * - 2
-     - Weighted sum and MQ
+     - Sum of the weighted differences, clamp to MQ
    * - 3, 4
-     - First row trees, MAX
+     - First row trees (first level, then the last two levels and the winner), MAX
    * - 5
      - Matched flags, DIS
    * - 6, 7
@@ -165,6 +165,13 @@ loads once per crossing and sits behind its own clock gate.
      - Slot select
    * - 11
      - Output multiplexers into the primitive registers
+
+The cancel input register holds, besides the candidates, each candidate's window
+reach (phi plus its window, eta plus its window) and its coordinates times the
+weights. A weight times a difference is the difference of the weighted
+coordinates, so no pair needs a multiplier, and the window and weight settings of a
+crossing are those of its close cycle. Each held coordinate bit fans out to about
+2(4N - 1) comparators, which placement has to buffer.
 
 We compute MAX with one max-and-index tree per candidate row. Pair (i, j) is MAX when
 each row's winner is the other and its MQ is above zero. MAX pairs never share a
