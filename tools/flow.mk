@@ -36,6 +36,62 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(FLOW_SETTINGS) flow/place.tcl f
 	$(LAYOUT_RUN) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/3_place.log; exit 1)
 
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(FLOW_SETTINGS) flow/cts.tcl constraints/mpu_func.sdc
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/4_cts.log; exit 1)
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(FLOW_SETTINGS) flow/route.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) -log $(LOGS)/5_route.log flow/route.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/5_route.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(FLOW_SETTINGS) flow/final.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) -log $(LOGS)/6_final.log flow/final.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/6_final.log; exit 1)
+
+# The GDS is merged by KLayout's Python module, since the layout tool writes
+# none of its own here. The SRAMs have no layout in the kit and stay empty cells.
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BLACK_BOXES = fakeram7_128x64 fakeram7_256x32
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py checks/gds_layers.py
+	$(STREAM_PYTHON) flow/gds.py --platform $(PLATFORM) --def $(BUILD)/6_final.def --top $(DESIGN) \
+		$(addprefix --black-box ,$(BLACK_BOXES)) --out $@.part > $(LOGS)/6_gds.log 2>&1 \
+		|| (tail -20 $(LOGS)/6_gds.log; rm -f $@.part; exit 1)
+	$(STREAM_PYTHON) checks/gds_layers.py $@.part >> $(LOGS)/6_gds.log 2>&1 \
+		|| (tail -5 $(LOGS)/6_gds.log; exit 1)
+	mv $@.part $@
+
+# Hand-off views, one session each: the abstract, the constraints of each mode
+# and the timing model of each corner
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl
+	mkdir -p $(LOGS) $(VIEWS)
+	VIEW=abstract $(LAYOUT_RUN) -log $(LOGS)/views_abstract.log flow/views.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/views_abstract.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc
+	mkdir -p $(LOGS) $(VIEWS)
+	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_func.sdc
+	mkdir -p $(LOGS) $(VIEWS)
+	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+# The README's picture is a small copy of the final one
+IMAGE ?= magick
+doc/layout.png: $(BUILD)/6_final.png
+	$(IMAGE) $< -resize 900x -colors 96 -strip $@
+
 # Pictures come from the open viewer, since the layout tool draws none
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM) LAYOUT_DEF=$(BUILD)/$*.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
