@@ -6,14 +6,20 @@ BUILD := build/$(DESIGN)
 PLATFORM := build/platform/asap7_7m
 
 include tools/flow.mk
+include ci.mk
 
-.PHONY: platform synth floorplan place pictures
+.PHONY: platform synth floorplan place cts route final gds views pictures
 
 platform: $(PLATFORM)/files.tcl
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
-pictures: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/6_final.gds $(VIEW_FILES)
+pictures: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png $(BUILD)/6_final.png doc/layout.png
 
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb

@@ -37,8 +37,37 @@ set fabric_chain 15
 set place_density 0.62
 set place_seed 1
 
-# Libraries at the slow corner, for every stage
-proc read_libraries {} {
+# Clock tree
+# Clock wires are estimated on M5, where the tree's trunks are routed, instead of
+# the platform's average of all layers, which is nearly three times as resistive.
+set clock_estimate_layer M5
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set sram_clock_cell BUFx12f_ASAP7_75t_L
+set scan_leaf_cell BUFx6f_ASAP7_75t_L
+set scan_branch_cell BUFx12f_ASAP7_75t_L
+set scan_leaf_size 32
+set scan_branch_size 8
+
+# Timing repair after the tree
+# Hold repair may use the kit's delay cells, which the platform bars with the
+# other small cells. One of them replaces two or three buffers on a scan path.
+set setup_margin 5
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set route_layer_adjustment 0.25
+set route_seed 0
+
+# Final
+# Each Vt has fillers of its own, which go beside cells of that Vt.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Libraries at the slow corner, or at each corner named
+# The SRAMs have one view only, which serves every corner.
+proc read_libraries {{corners slow}} {
     global lib cell_lef macro_lef tech_lef kit_dir
     read_lef $tech_lef
     foreach vt {L SL} {
@@ -47,13 +76,22 @@ proc read_libraries {} {
     foreach macro {fakeram7_128x64 fakeram7_256x32} {
         read_lef $macro_lef($macro)
     }
-    foreach vt {L SL} {
-        foreach file $lib(slow,$vt) {
-            read_liberty $file
-        }
+    set options {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach macro {fakeram7_128x64 fakeram7_256x32} {
-        read_liberty $kit_dir/lib/NLDM/$macro.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set options [list -corner $corner]
+        }
+        foreach vt {L SL} {
+            foreach file $lib($corner,$vt) {
+                read_liberty {*}$options $file
+            }
+        }
+        foreach macro {fakeram7_128x64 fakeram7_256x32} {
+            read_liberty {*}$options $kit_dir/lib/NLDM/$macro.lib
+        }
     }
 }
 
@@ -68,4 +106,17 @@ proc read_outline {path} {
     }
     close $stream
     return $outline
+}
+
+# Worst setup and hold slack at each corner, with their endpoints
+proc report_corner_slacks {stage} {
+    foreach corner {slow fast} {
+        foreach {delay check} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+            puts [format "%s: %s %s slack %.1f ps at %s" $stage $corner $check [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    report_tns -max
+    report_tns -min
 }

@@ -7,6 +7,10 @@ synth = "build/mpu/1_synth.v"
 def = "build/mpu/6_final.def"
 gds = "build/mpu/6_final.gds"
 
+# The seven-metal technology LEF is derived at build time (make platform)
+[platform]
+lef = ["build/platform/asap7_7m/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]

@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+The mpu block is delivered as a hard macro for the muon sector processor, one per
+30-degree endcap sector. Its ports and registers are specified in ``interface.rst``.
+This note lists what the chip around it must provide.
+
+Placement and pins
+------------------
+
+The block is L-shaped. The link receiver sits in the notch at the top right, which is
+one third of the bounding box's width and half of its height, and it abuts the block
+there. The notch is a placement and routing blockage on every layer of the block, so
+the receiver owns all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - Notch, vertical inner edge
+     - Link lanes 0 to 7, from the top down, in the receiver's lane order
+   * - Notch, inner corner
+     - ``link_bc0``
+   * - Notch, horizontal inner edge
+     - Link lanes 8 to 15, away from the corner
+   * - Left
+     - ``prim_data``, ``prim_valid``, ``prim_crossing``
+   * - Bottom
+     - AHB-Lite, scan, ``clk_core`` (centre), ``rst_core_n``
+
+Signals use M1 to M7 only. The block has no shape on M8, M9 or their vias.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget inside the block
+     - Remark
+   * - Links
+     - 250 ps input delay
+     - The receiver abuts the block
+   * - Primitives
+     - 360 ps output delay
+     - To the distant global trigger interface, 10 fF load
+   * - AHB-Lite
+     - 1.6 ns input and output delay at 250 MHz
+     -
+   * - Scan
+     - 2.0 ns input and output delay at 100 MHz
+     - ``shift`` mode only
+
+Port delays count from the mean clock arrival at the block's registers.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1.403 GHz and must be 35 times the crossing clock, with
+``link_bc0`` aligned to it. ``ahb_hclk`` runs at 250 MHz and is asynchronous to it.
+Both clocks must run while their resets are asserted, because every register resets
+synchronously.
+
+``rst_core_n`` may be asserted and released at any time, and must stay low for at
+least two ``clk_core`` periods. ``ahb_hresetn`` must be asserted and released
+synchronously to ``ahb_hclk``, within its 1.6 ns input budget, because the fabric
+side uses it with no synchronizer. A system that asserts it asynchronously must pass it
+through a reset synchronizer on ``ahb_hclk`` first.
+
+Test
+----
+
+``scan_mode`` and ``scan_en`` must be low in functional use. In shift mode both clocks
+run at 100 MHz. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``ahb_hclk``. The
+two flops of the core-in-reset flag have an asynchronous set and are not on a chain.
+
+Power
+-----
+
+The block is fed from bumps on a 50 um array for each rail, with VDD and VSS offset by
+half a pitch in both directions. Each bump feeds the M7 straps under a 16 um pad. The
+whole static IR-drop limit of 3% per rail belongs to this level, so the chip's own
+grid down to the bumps is outside that figure. See ``power.rst``.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed layout: GDS, LEF, Liberty for
+the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.

@@ -1,0 +1,51 @@
+# Hand-off views of mpu from the final layout, one kind a session (VIEW)
+
+source flow/settings.tcl
+set view $::env(VIEW)
+set views_dir $results_dir/views
+file mkdir $views_dir
+
+# A timing model gets its own corner's libraries alone. With several loaded,
+# the fast model takes the slow clock-to-output times.
+if {$view in {slow typical fast}} {
+    read_libraries $view
+} else {
+    read_libraries
+}
+read_db $results_dir/6_final.odb
+source $rc_tcl
+
+switch -- $view {
+    abstract {
+        write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+        write_verilog -remove_cells $filler_cells $views_dir/$design.v
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $views_dir/$design.spef
+    }
+    func - shift {
+        extract_parasitics -for_timing -ext_model_file $rcx_rules
+        set ::clock_tree_built 1
+        read_sdc constraints/${design}_$view.sdc
+        write_sdc $views_dir/${design}_$view.sdc
+    }
+    slow - typical - fast {
+        # Constraints without the port drivers
+        # The model would count the clock port's driving cell into every arc,
+        # which makes hold at the next level look better than it is.
+        set stream [open constraints/${design}_func.sdc]
+        set lines [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell\s}]
+        close $stream
+        set model_sdc $views_dir/${design}_func_model.sdc
+        set stream [open $model_sdc w]
+        puts $stream [join $lines "\n"]
+        close $stream
+
+        extract_parasitics -for_timing -ext_model_file $rcx_rules
+        set ::clock_tree_built 1
+        read_sdc $model_sdc
+        write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+    }
+    default {
+        error "views: VIEW is abstract, func, shift, slow, typical or fast, not '$view'"
+    }
+}
