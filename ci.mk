@@ -2,9 +2,9 @@
 
 SIGNOFF ?= signoff
 CONFIG := signoff/mpu.toml
-CI_STEPS := model-test bench place early floorplan-check equiv scan-check reset-check vt-check
+CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check
 
-.PHONY: ci model-test bench early equiv scan-check reset-check vt-check signoff
+.PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
 ci:
 	checks/run_steps.sh $(CI_STEPS)
@@ -14,22 +14,37 @@ model-test:
 
 # Lock, design, bench and mutants need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_place.def
 
-equiv: $(BUILD)/3_place.odb
-	tools/equiv.sh $(BUILD)/3_place.def
+# The router's markers, antennas, limits and slack of the final layout
+flow-gate: $(BUILD)/6_final.odb
+	$(PYTHON) checks/flow_gate.py --build $(BUILD)
 
-scan-check: $(BUILD)/3_place.odb
-	tools/scan_shift.sh $(BUILD)/3_place.def
+equiv: $(BUILD)/6_final.odb
+	tools/equiv.sh $(BUILD)/6_final.v
+
+scan-check: $(BUILD)/6_final.odb
+	tools/scan_shift.sh $(BUILD)/6_final.v
 
 reset-check:
 	tools/xsim.sh
 
-vt-check: $(BUILD)/3_place.odb
-	$(PYTHON) checks/vt_mix.py $(BUILD)/3_place.def
+vt-check: $(BUILD)/6_final.odb
+	$(PYTHON) checks/vt_mix.py $(BUILD)/6_final.def
+
+# Everything from a clean checkout to the GDS, the whole sign-off run and the
+# project's own checks
+SIGNOFF_STEPS := gds views full-signoff floorplan-check flow-gate equiv scan-check reset-check vt-check
+
+.PHONY: full-signoff
+signoff:
+	checks/run_steps.sh $(SIGNOFF_STEPS)
+
+full-signoff: $(BUILD)/6_final.gds
+	$(SIGNOFF) run $(CONFIG)
 
 # Protocol models of the alignment buffer, outside CI
 .PHONY: model

@@ -57,6 +57,24 @@ puts "final: all [llength [$block getRows]] rows are filled"
 check_antennas -report_file $results_dir/6_final_antennas.rpt
 drt::check_drc -output_file $results_dir/6_final_drc.rpt
 
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "final: [llength $unrouted] unrouted nets"
+if {[llength $unrouted] > 0} {
+    error "final: unrouted nets such as [lrange $unrouted 0 4]"
+}
+
 write_db $results_dir/6_final.odb
 write_def $results_dir/6_final.def
 write_verilog -remove_cells $filler_cells $results_dir/6_final.v
