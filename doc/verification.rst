@@ -153,13 +153,14 @@ Runs
      - 4.78
    * - ``cancel``
      - Sparse crossing, empty slots, one chamber with two wire groups, ties in MQ,
-       quality, rank and best-N, a chain of four, phi at the ends of its range,
-       window edges, the MQ floor, window and weight changes, more than 16 survivors,
-       44 crossings in which most of the 4N candidates match each other, many of
-       them at the window edges, and a sweep that brings each pair of candidates and
-       a third one close, under wide windows and at the reset values
+       quality, rank and best-N, a chain of four, a PAIR of candidates 1 and 8 over
+       a weaker match of candidate 1 with candidate 0, 2, 3 or 4, phi at the ends of
+       its range, window edges, the MQ floor, window and weight changes, more than 16
+       survivors, 44 crossings in which most of the 4N candidates match each other,
+       many of them at the window edges, and a sweep that brings each pair of
+       candidates and a third one close, under wide windows and at the reset values
      - DR-5, DR-6
-     - 45,407
+     - 45,547
      - 0.64
    * - ``random``
      - 80 crossings at depth 4 with gaps, latencies, stray words and random errors
@@ -182,7 +183,7 @@ Runs
 
 All ten runs together take about 6.2 s of processor time in Verilator. Without
 ``reset_race`` they reach 99.8% of the RTL's lines and 99.2% of its branches, and the
-sign-off mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control
+sign-off mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control
 logic. The points left uncovered are the ``scan_mode`` bypass of the reset synchronizer
 and one default case.
 

@@ -1012,6 +1012,14 @@ def run_cancel():
     # a chain of four, where PAIR reaches past MAX
     crossings.append({0: [seg(0, 1000, 40, 5)], 4: [seg(1, 1003, 40, 9)], 8: [seg(2, 1007, 40, 4)],
                       12: [seg(3, 1012, 40, 7)]})
+    # PAIR of 1 and 8 over a weaker match of 1 with 0, 2, 3 or 4, the first four slots of its row
+    for other, phis in ((0, [987, 1000]), (2, [1400, 1000, 987]), (3, [1400, 1000, 600, 987]), (4, [1400, 1000])):
+        links = {lane: [seg(0, phi, 40, 12 - 2 * lane)] for lane, phi in enumerate(phis)}
+        if other == 4:
+            links[4] = [seg(1, 987, 40, 9)]
+        links[8] = [seg(2, 1009, 40, 9)]
+        links[12] = [seg(3, 1014, 40, 7), seg(3, 1015, 40, 5)]
+        crossings.append(links)
     # phi has no wrap in the difference, but the conversion wraps
     crossings.append({3: [m.pack_segment(0, 15, 255, 0, 1, 9)], 7: [m.pack_segment(1, 0, 0, 0, 2, 9)],
                       11: [m.pack_segment(2, 15, 1000, 0, 3, 9)]})
