@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Fails when a GDS holds any shape on a metal or via layer above M7.
-
-    $PYTHON_EXE checks/gds_layers.py build/.../mpu.gds
-
-The layer numbers come from the kit's own GDS layer map (the LEF/DEF map in
-its KLayout technology), so they follow the kit and are not repeated here.
-"""
+"""Fails when a GDS holds any shape on a metal or via layer above M7."""
 
 import os
 import re
@@ -23,7 +17,7 @@ def fail(message):
 
 
 def removed_layers():
-    """GDS layer numbers of the metals above TOP_METAL and of the vias to them, by name."""
+    """GDS layer numbers of the metals above TOP_METAL and of the vias to them, from the kit's own layer map."""
     technology = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout", "asap7.lyt")
     try:
         text = ElementTree.parse(technology).getroot().findtext("reader-options/lefdef/layer-map") or ""

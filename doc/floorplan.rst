@@ -46,10 +46,10 @@ margin m, width W and height H, the area of the L inside the core is
 
 for H = 174.96 um. The utilization counts the synthesized netlist's cells and
 the SRAMs at their LEF size, before scan flops, taps and repair buffers go in.
-At the first synthesis (``BEST_N`` = 5) that was 14,231 um2 of cells and
-7,183 um2 of SRAMs, so A_L must be 38,239 um2 and W comes to 267.5 um. We take
-267.30 um, the nearest width whose third is a whole number of rows, so every
-value in ``flow/floorplan.cfg`` is a multiple of 0.27 um.
+The outline was fixed at RTL freeze from the frozen netlist (``BEST_N`` = 4): 10,653
+um2 of cells and 7,183 um2 of SRAMs, so A_L must be 31,850 um2 and W comes to
+223.1 um. We take 223.56 um, the nearest width whose third is a whole number of
+rows, so every value in ``flow/floorplan.cfg`` is a multiple of 0.27 um.
 
 .. list-table::
    :header-rows: 1
@@ -57,20 +57,22 @@ value in ``flow/floorplan.cfg`` is a multiple of 0.27 um.
    * - Size
      - Value
    * - die
-     - 267.30 x 174.96 um
+     - 223.56 x 174.96 um
    * - notch
-     - 89.10 x 87.48 um, at the top right corner
+     - 74.52 x 87.48 um, at the top right corner
    * - core margin
      - 1.08 um
    * - L inside the core
-     - 38,211 um2
-   * - utilization at the first synthesis
-     - 56.0%
+     - 31,913 um2
+   * - utilization of the frozen netlist
+     - 55.9%
 
-The outline is fixed at RTL freeze. Until then ``checks/floorplan_check.py``
-recomputes the utilization from the current netlist and fails when it is more
-than one point away from 56%, which means ``flow/floorplan.cfg`` needs the
-width worked out again with the formula above.
+The first outline, 267.30 um wide, was derived the same way from the first
+synthesis at ``BEST_N`` = 5 (14,231 um2 of cells).
+
+``checks/floorplan_check.py`` recomputes the utilization from the current netlist
+and fails when it is more than one point away from 56%, which would mean that
+``flow/floorplan.cfg`` needs the width worked out again with the formula above.
 
 Station tiles
 -------------

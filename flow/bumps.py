@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Bump feed points of the mpu grid, for the sign-off IR analysis.
-
-    python3 flow/bumps.py [-o signoff/bumps.toml]
-
-Each rail has its own 50 um bump array, and the VSS array sits half a pitch
-off the VDD array in both directions. A bump is kept where its whole pad lies
-over the L. Unless --origin places the first VDD bump, the arrays are placed so
-that the farthest point of the L from its nearest bump of either rail is as
-close as can be. Each bump feeds every M7 strap of its own net that runs under
-its pad, at the point where the strap crosses the pad's centre line.
-"""
+"""Bump feed points of the mpu grid, for the sign-off drop analysis."""
 
 import argparse
 import re
@@ -30,10 +20,10 @@ def settings(path):
 
 
 def grid_settings(path):
-    """The mesh variables set at the top of the grid script."""
+    """The strap sizes set at the top of the grid script."""
     values = {}
     for line in path.read_text().splitlines():
-        found = re.match(r"set\s+(mesh_\w+)\s+([-+\d.eE]+)\s*$", line)
+        found = re.match(r"set\s+(\w+)\s+([-+\d.eE]+)\s*$", line)
         if found:
             values[found[1]] = float(found[2])
     return values
@@ -57,24 +47,20 @@ def main():
     width, height = outline["die_width"], outline["die_height"]
     notch_x, notch_y = width - outline["notch_width"], height - outline["notch_height"]
     margin = outline["core_margin"]
-    pitch = args.strap_pitch or mesh["mesh_pitch"]
-    offset = args.strap_offset if args.strap_offset is not None else mesh["mesh_offset"]
-    strap = args.strap_width or mesh["mesh_width"]
+    pitch = args.strap_pitch or mesh["m7_pitch"]
+    offset = args.strap_offset if args.strap_offset is not None else mesh["strap_offset"]
+    strap = args.strap_width or mesh["strap_width"]
     half_pad = args.pad / 2
     bump_pitch = args.bump_pitch
 
     # M7 strap centres, VDD first in each pitch, as the grid script lays them
-    def centres(low, high, extent):
-        found = {"VDD": [], "VSS": []}
-        position = low + offset
-        while position <= high:
-            for net, centre in (("VDD", position), ("VSS", position + pitch / 2)):
-                if centre <= high and centre - strap / 2 >= 0 and centre + strap / 2 <= extent:
-                    found[net].append(centre)
-            position += pitch
-        return found
-
-    straps = centres(margin, width - margin, width)
+    straps = {"VDD": [], "VSS": []}
+    position = margin + offset
+    while position <= width - margin:
+        for net, centre in (("VDD", position), ("VSS", position + pitch / 2)):
+            if centre <= width - margin and centre + strap / 2 <= width:
+                straps[net].append(centre)
+        position += pitch
 
     def over_the_l(x, y):
         left, right, low, high = x - half_pad, x + half_pad, y - half_pad, y + half_pad
@@ -93,7 +79,8 @@ def main():
     def arrays(x0, y0):
         return {"VDD": array(x0, y0), "VSS": array(x0 + bump_pitch / 2, y0 + bump_pitch / 2)}
 
-    # Points of the L, every 4 um, for the search of the arrays' place
+    # The arrays go where the farthest point of the L from its nearest bump of
+    # either rail is nearest. The L is sampled every 4 um.
     xs, ys = np.meshgrid(np.arange(margin, width - margin, 4.0), np.arange(margin, height - margin, 4.0))
     inside = ~((xs > notch_x) & (ys > notch_y))
     samples = np.stack([xs[inside], ys[inside]], 1)
@@ -114,6 +101,7 @@ def main():
         candidates = [(x0, y0) for x0 in np.arange(0, bump_pitch, 2.0) for y0 in np.arange(0, bump_pitch, 2.0)]
         origin = min(candidates, key=lambda candidate: (round(reach(*candidate), 3), candidate))
 
+    # Each bump feeds every strap of its net under its pad, on the pad's centre line
     sources, bumps = {}, {}
     for net, centres in arrays(*origin).items():
         points = []

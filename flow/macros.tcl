@@ -79,8 +79,10 @@ proc place_block {station left y direction slots} {
             set inst [dict get $link_rams [expr {4 * $station + $local}]]
             lappend placed [place_sram $inst $x $y $orient $direction]
         }
-        # Both SRAMs of a row share the lower of their snapped edges
-        set y [expr {$direction eq "down" ? [tcl::mathfunc::min {*}$placed] : [tcl::mathfunc::max {*}$placed] + $ram_height}]
+        # Both SRAMs of a row share the lower of their snapped edges. The next
+        # row stands at least 0.072 um off, the M4 spacing between the macros'
+        # obstructions, which cover them whole.
+        set y [expr {$direction eq "down" ? [tcl::mathfunc::min {*}$placed] - 0.072 : [tcl::mathfunc::max {*}$placed] + $ram_height + 0.072}]
     }
     return $y
 }
@@ -107,7 +109,7 @@ set lower_slots {0 {west top} 1 {west bottom} 2 {east top} 3 {east bottom}}
 set block_left [expr {$core_right - $sram_channel - 2 * $ram_width}]
 foreach station {3 2} {
     set lut_top [expr {[place_sram [dict get $lut_rams $station] $block_left $core_margin R0 up] + $lut_height}]
-    set top [place_block $station $block_left [expr {$lut_top + 0.048}] up $lower_slots]
+    set top [place_block $station $block_left [expr {$lut_top + 0.072}] up $lower_slots]
     if {$top > $notch_y} {
         error "macros: station $station reaches [format %.3f $top] um, above the notch at $notch_y um"
     }

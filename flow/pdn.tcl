@@ -1,12 +1,14 @@
 # Power grid of mpu: M1/M2 rails, M6/M7 mesh, M5 over the SRAMs
 
-# Mesh straps, per rail (see doc/power.rst for the sizing). The pitch is a
-# whole number of M5, M6 and M7 tracks, and the offset from the core corner
-# puts the first strap on a track.
-set mesh_width 0.544
-set mesh_pitch 4.224
-set mesh_offset 1.368
+# Mesh straps, per rail (see doc/power.rst for the sizing). Each pitch is a
+# whole number of tracks of its layer, half pitches too, and with the core
+# margin of flow/floorplan.cfg the offset puts the first strap on a track.
+set strap_width 0.544
+set m6_pitch 3.456
+set m7_pitch 2.688
+set strap_offset 1.368
 set riser_width 0.12
+set riser_pitch 5.376
 set sram_strap_width 0.216
 set sram_strap_pitch 2.4
 set sram_strap_offset 1.2
@@ -15,7 +17,6 @@ set sram_strap_offset 1.2
 set v6_cut_pitch {0.078 0.078}
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -40,21 +41,19 @@ if {$notch eq ""} {
 }
 
 # Standard-cell grid
-# pdngen builds no via stack from M2 to M7 through an M6 strap, and every rail
-# runs under the M6 straps along its whole length. So the rails climb to M5
-# risers under the M7 straps, which join the M6 straps where they cross, and
+# pdngen builds no via stack from M2 to M7 through an M6 strap, and a rail
+# under an M6 strap stays under it along its whole length. So the rails climb
+# to thin vertical M5 risers, which join the M6 straps where they cross, and
 # M6 joins M7.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set riser_spacing [expr {$mesh_pitch / 2 - $riser_width}]
-add_pdn_stripe -grid core -layer M5 -width $riser_width -spacing $riser_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width $riser_width -spacing [expr {$riser_pitch / 2 - $riser_width}] \
+    -pitch $riser_pitch -offset $strap_offset -starts_with POWER -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$m6_pitch / 2 - $strap_width}] \
+    -pitch $m6_pitch -offset $strap_offset -starts_with POWER -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$m7_pitch / 2 - $strap_width}] \
+    -pitch $m7_pitch -offset $strap_offset -starts_with POWER -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,10 +1,4 @@
 # Seven-metal ASAP7 platform, derived from the installed kit at build time
-#
-#   tclsh flow/platform.tcl build/platform/asap7_7m
-#
-# The kit's cell LEFs, GDS, Liberty and KLayout DRC deck are referenced in
-# place through files.tcl in the output folder. Every layer that the kit stacks
-# above the top metal is removed from the copies made here.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh flow/platform.tcl OUTPUT_FOLDER"
