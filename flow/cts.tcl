@@ -129,8 +129,9 @@ while {[llength $points] > $scan_branch_size} {
     set next {}
     set index 0
     foreach group [split_groups $points $size] {
+        # A net and an instance of one name clash in the netlist
         set name scan_en_tree_${level}_$index
-        set buffer [odb::dbInst_create $block $scan_master $name]
+        set buffer [odb::dbInst_create $block $scan_master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [output_iterm $buffer] connect $net
         set x 0
@@ -238,7 +239,7 @@ foreach sram $srams {
         set feed [[input_iterm $parent] getNet]
     }
     set name "[string map {\\ {} [ _ ] _ . _} [$sram getName]]_clock"
-    set buffer [odb::dbInst_create $block $clock_master $name]
+    set buffer [odb::dbInst_create $block $clock_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [input_iterm $buffer] connect $feed

@@ -210,7 +210,7 @@ class Case:
         return words
 
 
-# segment helpers
+# segment fields
 def segment_at(station, phi, eta, quality, chambers=range(16), bands=range(16), bend=0, reserved=0):
     """A segment of the given station whose converted phi and eta come as close as the LUT allows."""
     best = None
