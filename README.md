@@ -13,7 +13,28 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the sign-off runs recorded in
+[runs/2026-12-20_signoff.rst](runs/2026-12-20_signoff.rst), on the layout of commit
+RESULT_COMMIT. Slack and clock figures rest in part on the typical-only SRAM timing
+views and are estimates where a path touches an SRAM.
+
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +38 ps sign-off (first outline), +22.7 ps flow (freeze outline) |
+| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +8.7 ps at FF (sign-off, first outline) |
+| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +81 ps) |
+| Port registers around the mean clock arrival | 30 ps | 9.1 ps |
+| Crossing throughput (bench) | 35 cycles | 35 |
+| Segments per crossing at full load (bench) | 128 | 128 |
+| Cancel-and-sort latency (bench) | 13 cycles | 12 |
+| Utilization of the L | 56% | 55.9% (frozen netlist and SRAMs) |
+| Placed instances | about 80,000 | 85,709 (without fillers and taps) |
+| SLVT share of instances | at most 25% | 8.3% (placement) |
+| Static IR drop per rail | 3% | IR_RESULT |
+| Shapes on M8, M9, V7, V8 | none | none (`checks/gds_layers.py`) |
+| Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
+| Line and branch coverage | 90% | 99.8% and 99.2% |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
 
 ## Status
 
