@@ -50,3 +50,10 @@ full-signoff: $(BUILD)/6_final.gds
 .PHONY: model
 model:
 	murphi/run.sh
+
+# Bump feed points for the drop analysis, generated from the outline and the grid
+signoff/bumps.toml: flow/floorplan.cfg flow/pdn.tcl flow/bumps.py
+	$(PYTHON) flow/bumps.py --output $@
+
+.PHONY: bumps
+bumps: signoff/bumps.toml

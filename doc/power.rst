@@ -71,13 +71,14 @@ The limit is 3% of the 0.7 V typical supply, 21 mV on each rail, at the
 typical corner that sign-off uses for the drop. The SRAMs draw 3 mW for each
 fakeram7_128x64 and 2 mW for each fakeram7_256x32, 56 mW in all. Both figures
 are estimates, since the SRAM views are abstracts with no power model. The
-logic has no power figure before the first power run, so we spread 61 mW
+logic has no power figure before the first power run, so we spread 51 mW
 (1.6 W/mm2 over the L) evenly over the free sites as a stand-in. That figure
 is an estimate too.
 
-We sized the straps with OpenROAD's static solver on the floorplan database
-of the first synthesis, with the kit's sheet and via resistances as sign-off
-takes them (M6 0.380 and M7 0.401 ohm a square, V5 11.8 and V6 8.2 ohm a cut).
+We sized the straps with OpenROAD's static solver on the floorplan of the
+frozen netlist (223.56 x 174.96 um), with the kit's sheet and via resistances
+as sign-off takes them (M6 0.380 and M7 0.401 ohm a square, V5 11.8 and V6
+8.2 ohm a cut).
 Every free site was filled and the logic power shared out over the fill by
 area. The feed points were those of ``signoff/bumps.toml``, and a point that
 covers no node of the solver is moved along its strap to the nearest node, as
@@ -92,46 +93,45 @@ sign-off does.
      - VDD, with logic
      - VSS, with logic
    * - 5.376 / 5.376
-     - 21.3
-     - 27.6
-     - 26.7
-     - 32.9 (4.69%)
+     - 12.7
+     - 27.7
+     - 18.2
+     - 33.6 (4.80%)
    * - 4.224 / 4.224
+     - 10.3
+     - 20.9
      - 13.8
-     - 22.2
-     - 17.1
-     - 26.6 (3.79%)
+     - 25.3 (3.62%)
    * - 4.224 / 2.688
-     - 13.0
-     - 15.9
+     - 8.0
      - 15.8
-     - 18.8 (2.69%)
+     - 10.9
+     - 19.0 (2.71%)
    * - 3.456 / 2.688
-     - 12.0
-     - 14.8
-     - 14.9
-     - 17.6 (2.52%)
+     - 8.6
+     - 14.5
+     - 11.9
+     - 17.6 (2.51%)
    * - 2.688 / 2.688
-     - 10.2
-     - 12.8
-     - 12.3
-     - 15.2 (2.18%)
+     - 6.9
+     - 12.5
+     - 8.9
+     - 15.1 (2.16%)
 
 In the trials other than the chosen one the M5 risers had the M7 pitch,
-which made little difference. The worst point is always at an SRAM tile next
-to the notch, station 3 in the lower arm for VSS and station 0 at the top of
-the upper arm for VDD.
-No bump can stand close to either, because the pads must keep off the notch
-and the die's edge. A denser SRAM grid (0.408 um every 1.2 um) took only 2 mV
-off, while the mesh pitch counts for nearly all of the drop. The M7 pitch
-matters most, since the bumps feed M7.
+which made little difference. The worst point is at station 3, in the lower
+arm under the notch, where the SRAMs draw 14 mW and no bump can stand close,
+because the pads must keep off the notch and the die's edge. On the first,
+wider outline a denser SRAM grid (0.408 um every 1.2 um) took only 2 mV off,
+while the mesh pitch counts for nearly all of the drop. The M7 pitch matters
+most, since the bumps feed M7.
 
 We take 3.456 um on M6 and 2.688 um on M7. That leaves 3.4 mV, so the grid
 still meets the limit with about 23% more SRAM power than estimated, or with
-about 75 mW more logic power than the stand-in, since each milliwatt of evenly
-spread logic adds 0.046 mV at the worst point. The cost is routing, since the
+about 55 mW more logic power than the stand-in, since each milliwatt of evenly
+spread logic adds 0.06 mV at the worst point. The cost is routing, since the
 straps take 31% of M6 and 40% of M7. If the router runs short of M6, the M6
-pitch can go back to 4.224 um (26% of M6) at 2.69%.
+pitch can go back to 4.224 um (26% of M6) at 2.71%.
 
 Bump map
 --------
@@ -151,25 +151,25 @@ within 50.2 um of a bump of each rail.
      - x
    * - VDD
      - 16 and 66
-     - 34, 84, 134, 184, 234
+     - 34, 84, 134, 184
    * - VDD
      - 116 and 166
      - 34, 84, 134
    * - VSS
      - 41
-     - 9, 59, 109, 159, 209, 259
+     - 9, 59, 109, 159, 209
    * - VSS
      - 91 and 141
-     - 9, 59, 109, 159
+     - 9, 59, 109
 
-That is 16 VDD and 14 VSS bumps. An array centred on the die would have put
-20 bumps on one rail and 11 on the other, and in the first trial the weaker
-rail then dropped 0.6 points more. The chip must place its bump array at this
+That is 14 VDD and 11 VSS bumps. An array centred on the die puts 16 bumps on
+one rail and 10 on the other, and the weaker rail then drops 2.90% instead of
+2.51%. The chip must place its bump array at this
 offset from the block's origin.
 
 Each bump feeds every M7 strap of its own net that runs under its pad, at
-the point where the strap crosses the pad's centre line: 96 points for VDD
-and 81 for VSS. ``flow/bumps.py`` reads the outline from ``flow/floorplan.cfg``
+the point where the strap crosses the pad's centre line: 84 points for VDD
+and 63 for VSS. ``flow/bumps.py`` reads the outline from ``flow/floorplan.cfg``
 and the strap width, M7 pitch and offset from the top of ``flow/pdn.tcl``, and
 writes them as ``power.sources`` in ``signoff/bumps.toml``, which
 ``signoff/mpu.toml`` includes. It must run again after any change to either:
@@ -181,10 +181,10 @@ writes them as ``power.sources`` in ``signoff/bumps.toml``, which
 What was checked
 ----------------
 
-On the floorplan of the first synthesis, OpenROAD's connectivity check finds
-every shape of VDD and VSS connected, and nothing of the grid lies in the
-notch. The kit's DRC deck, run on a 70 x 60 um window around the inner corner
-of the notch and stations 2 and 3, finds the via-array markers that stock
+On the floorplans of both outlines, OpenROAD's connectivity check finds every
+shape of VDD and VSS connected, and nothing of the grid lies in the notch. The
+kit's DRC deck, run on a 70 x 60 um window of the first outline around the
+inner corner of the notch and stations 2 and 3, finds the via-array markers that stock
 grids also have (``V2.M3.AUX.2`` to ``V6.M7.AUX.2``), markers on shapes cut by
 the window's edge, and ``M4.W.3`` on the V4 landing pads. Those pads are
 exactly the overlap of an M5 strap with an SRAM's 96 nm supply stripe, and
