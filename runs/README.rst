@@ -79,3 +79,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0
      - see record
      - see record
+   * - Whole sign-off, then the failed checks again (`record <2026-12-20_signoff.rst>`__)
+     - b4710cf, de1a8a5
+     - sign-off
+     - +26.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass
+     - 85,709
+     - 12,639

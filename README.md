@@ -15,22 +15,22 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 Figures come from the sign-off runs recorded in
 [runs/2026-12-20_signoff.rst](runs/2026-12-20_signoff.rst), on the layout of commit
-RESULT_COMMIT. Slack and clock figures rest in part on the typical-only SRAM timing
+de1a8a5 (first whole run on b4710cf). Slack and clock figures rest in part on the typical-only SRAM timing
 views and are estimates where a path touches an SRAM.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +38 ps sign-off (first outline), +22.7 ps flow (freeze outline) |
-| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +8.7 ps at FF (sign-off, first outline) |
-| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +81 ps) |
-| Port registers around the mean clock arrival | 30 ps | 9.1 ps |
+| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +26.4 ps |
+| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +6.6 ps at FF, +20.3 ps at SS |
+| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +48 ps at SS) |
+| Port registers around the mean clock arrival | 30 ps | 12.9 ps |
 | Crossing throughput (bench) | 35 cycles | 35 |
 | Segments per crossing at full load (bench) | 128 | 128 |
 | Cancel-and-sort latency (bench) | 13 cycles | 12 |
 | Utilization of the L | 56% | 55.9% (frozen netlist and SRAMs) |
 | Placed instances | about 80,000 | 85,709 (without fillers and taps) |
 | SLVT share of instances | at most 25% | 8.3% (placement) |
-| Static IR drop per rail | 3% | IR_RESULT |
+| Static IR drop per rail | 3% | VDD 3.56%, VSS 5.24% at 156 mW (estimate, open) |
 | Shapes on M8, M9, V7, V8 | none | none (`checks/gds_layers.py`) |
 | Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
 | Line and branch coverage | 90% | 99.8% and 99.2% |
@@ -38,7 +38,32 @@ views and are estimates where a path touches an SRAM.
 
 ## Status
 
-STATUS_TEXT
+The RTL is frozen at N = 4 candidates per station (commit 19df61f and the fixes
+after it), and the outline was fixed from the frozen netlist at 56% utilization of
+the L: a 223.56 x 174.96 um die with a 74.52 x 87.48 um notch.
+
+**Not signed off.** No single `signoff run` has given SIGNOFF PASS yet. The first
+whole run failed on a name clash in the clock-tree stage, which is fixed; every check
+that failed there has passed since on the rebuilt layout, or is listed in
+[signoff/pending](signoff/pending) with its figure and reason. A whole run on one
+layout with `--record` is still open.
+
+Closed:
+- RTL of every unit at full size, with the reference model, the bench (10 runs) and
+  the Murphi models of the alignment buffer; coverage, mutants, gate-level
+  simulation and equivalence pass.
+- Layout from synthesis to GDS on M1 to M7 with no router marker; setup and hold met
+  at SS, TT and FF in `func` and `shift`; DRC and LVS pass; no shape above M7.
+- Clock-domain crossings and netlist structure pass with every entry explained.
+
+Open:
+- Static IR drop: 3.56% on VDD and 5.24% on VSS against 3%, under the station tiles
+  south of the notch. The grid was sized for 107 mW and the workload draws 156 mW.
+- The whole sign-off run with `--record` on one layout (see `signoff/pending`).
+- Placed instances are 7% above the 80,000 of the target; N = 4 is the smallest N
+  that the specification accepts.
+- SRAM timing and power rest on typical-only views and the specification's estimated
+  macro powers, so those figures are estimates.
 
 ## Building
 
