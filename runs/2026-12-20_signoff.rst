@@ -73,7 +73,7 @@ The failed checks were run again, on the rebuilt layout, with ``--only``:
      - pass, 8 of 8
    * - rtl
      - error
-     - RTL_AFTER
+     - pass, 7 of 7, with ``[[retimed]]``
    * - ir
      - error
      - fail: VDD 3.56%, VSS 5.24% (limit 3%)
@@ -85,7 +85,9 @@ partner) and 28 undecided in the event-counter stage of ``csr``. Synthesis joins
 and re-encodes these registers. The project's equivalence job
 (``tools/equiv.sh``) proves the routed netlist equal to the RTL, and sign-off's own
 equiv check proves it equal to the synthesized netlist, so the two modules are
-listed under ``[[retimed]]``.
+listed under ``[[retimed]]``. With that the rtl check passes, and 27 of its 44,262
+compare points (``cancel.held_link`` and others) rest on 20,000 random cycles
+instead of a proof.
 
 The drop fails. At the workload the block draws 156 mW (``power_mw``), where the
 straps were sized for 56 mW of SRAM and an assumed 51 mW of logic. The worst
