@@ -118,7 +118,7 @@ Every run checks the following:
 * Deadlock. From every reachable state a frame for the current crossing can still
   commit (a rumur liveness property), and no state is without a successor.
 
-.. list-table:: Results, four threads
+.. list-table:: Results of make model (rumur 2025.02.02), four threads on one core
    :header-rows: 1
 
    * - Model
@@ -128,11 +128,15 @@ Every run checks the following:
    * - ``align_messages.m``
      - 4,042,377
      - 8,881,973
-     - 58 s
+     - 79 s
    * - ``align_pipeline.m``
      - 91,590
      - 3,776,903
-     - 27 s
+     - 58 s
+
+Both pass. The state and rule counts do not depend on the machine, and the times
+stay well under the five-minute limit even with the four threads on one core.
+``runs/`` keeps no record of this run.
 
 Each model was also seen to fail on a broken rule, run from a scratch copy. A CRC
 word in the release cycle of its slot that still commits fails both models ("commit
@@ -202,14 +206,63 @@ while the timer is unlocked, a header in the lock or relock cycle belongs to the
 crossing 0, a frame dropped at its header ends there, and a write of the depth in
 effect changes nothing.
 
-Testbench cases
----------------
+Counterexamples in the bench
+----------------------------
 
-Each case below replays a counterexample at full size. Crossings and phases are the
-timer's, D is the value in ``DEPTH``, and the link's station position is its number
-modulo 4. Unless stated, D was written at least 16 releases earlier and the timer is
-locked. A relock is made by two ``link_bc0`` at the same timer point one orbit apart,
-with no other ``link_bc0`` in between.
+Each counterexample, and each broken rule that the models were seen to fail on,
+should be replayed by a bench run. None of them is run exactly as found (see "Cases
+as found" below). The table names the bench runs that come nearest, all of which
+passed in the whole sign-off run of ``runs/2026-12-20_signoff_pass.rst``. A blank
+in the last column means that those runs cover the substance of the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Bench run and what it does
+     - Left out by those runs
+   * - CRC word at the release (found 6, first broken rule)
+     - ``depth`` puts CRC words one cycle before, in and after the release at depth
+       5, and ``errors`` one in the release phase
+     -
+   * - Count at phase 0 (found 1)
+     - ``random`` and ``depth`` change each link's segment count from crossing to
+       crossing, including links at station position 0, and compare every
+       primitive
+     - The case as found, with entry 0 left over from 16 crossings earlier
+   * - Held write in a relock cycle (found 2)
+     - ``bc0`` relocks with frames in progress on every link whose segments complete
+       in each of the four cycles before the relock
+     -
+   * - Relock during a readout (found 3)
+     - ``bc0`` relocks in phase 25, during a readout
+     - A relock between the list close and the pulse, and one before the close
+   * - Frame open for an orbit (found 4)
+     - ``errors`` and the model unit cases cover a frame that stays late when the
+       depth is raised
+     - The frame open for a whole orbit
+   * - Frame open across a relock (found 5)
+     - ``bc0`` drops the frames in progress at the relock without a count and checks
+       the later crossings
+     -
+   * - Depth decrease and increase (second broken rule)
+     - ``depth`` lowers the depth from 10 to 5 and raises it to 10 under traffic
+     -
+   * - Every segment held (hold register rule of found 2)
+     - ``workload`` runs every link at full load with latencies of 7k mod 33 cycles,
+       so the segments of some links complete in their read cycles
+     -
+
+Cases as found
+~~~~~~~~~~~~~~
+
+The counterexamples, written out at full size for a bench run, are below. The bench
+does not run them as written, and the table above says which runs come nearest.
+Crossings and phases are the timer's, D is the value in ``DEPTH``, and the link's
+station position is its number modulo 4. Unless stated, D was written at least 16
+releases earlier and the timer is locked. A relock is made by two ``link_bc0`` at
+the same timer point one orbit apart, with no other ``link_bc0`` in between.
 
 #. CRC word at the release (found 6, and the first broken rule). D = 4. Links 0, 1
    and 2 each send a frame for crossing 100 with one segment: header in phase 20 of

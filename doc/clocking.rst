@@ -9,6 +9,11 @@ tree. The constraints are then read again so that the port delays count from the
 mean clock arrival at the registers, and timing is repaired at the SS and FF
 corners together.
 
+Figures in this document are those of the signed-off layout, built in
+``runs/2026-12-20_eco.rst`` and signed off in ``runs/2026-12-20_signoff_pass.rst``.
+Tree counts come from the clock-tree stage of that build and from its final DEF, and
+timing figures from the whole sign-off run unless a table says otherwise.
+
 .. list-table::
    :header-rows: 1
 
@@ -21,7 +26,7 @@ corners together.
    * - ``clk_core``
      - ``clk_core``, bottom edge, centre
      - 712.7 ps, 10 ns
-     - about 13,960, and 20 SRAMs
+     - 13,963, and 20 SRAMs
      - 12 ICG cells in ``ghost_cancel`` and ``rank_sorter``
      - BUFx24
    * - ``ahb_hclk``
@@ -35,63 +40,87 @@ The core tree
 -------------
 
 Registers on port paths sit at both ends of the die. The link input registers
-stand by the notch and the primitive output registers along the left edge, 180
-to 260 um away, and the specification allows these registers 30 ps around the mean
-arrival at every corner. We therefore balance the whole ``clk_core`` tree across
-the L rather than let it lean towards either end, and bound its skew with
-``clock_max_skew`` (20 ps). The tree builder keeps part of that limit in hand for
-legalization and routing, and the tree it builds has under 10 ps of skew of its
-own.
+stand near the notch and the primitive output registers along the left edge,
+up to about 220 um apart, and sign-off allows these registers 35.6 ps (5% of the
+period) around the mean arrival at every corner. The plan had 30 ps. We
+therefore balance the whole ``clk_core`` tree across the L rather than let it
+lean towards either end, and bound its skew with ``clock_max_skew`` (20 ps). The
+tree builder keeps part of that limit in hand for legalization and routing, and
+the tree it built has 14.3 ps of skew of its own.
 
-The tree is built of BUFx4 to BUFx12f cells under a BUFx24 root at the bottom
-centre. Leaves drive up to 64 register clock pins and aim at a slew of about
-33 ps at SS. The gated branches behind the twelve clock gates are balanced
-against the free ones, so a gate's own clock pin is reached about 180 ps before
-the registers. Timing reports count that as skew on the gate's enable path, which
-is expected and leaves that path about 100 ps of slack at SS.
+The tree is built of BUFx4 to BUFx12f cells under a BUFx24 root, and the tree
+builder used BUFx24 for 13 more of its buffers. Leaves drive up to 64 register clock pins and aim at a
+slew of about 33 ps. The twelve clock gates are reached well before the registers
+behind them, 64 to 144 ps before the mean register arrival at SS. Timing reports
+count that as skew on the gate's enable path, which is expected. Those paths keep
+at least 159 ps of setup slack at SS. The worst is the synchronized core reset
+into the output gate, and the stage enables have about 305 ps.
 
 Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``). The
-platform's own clock wire value is nearly three times as resistive as M5 and
-would overstate the delay of the leaf nets. The trunks are priced by the layers
-they will be routed on in any case.
+platform's own clock wire value is 2.7 times as resistive as M5 and would
+overstate the delay of the leaf nets. The trunks are priced by the layers they
+will be routed on in any case.
 
 The SRAM clocks
 ---------------
 
 The tree builder puts macros on a tree of their own, clocked well before the
 registers around them. Each SRAM clock pin is therefore taken off the net before
-the tree is built. Afterwards each SRAM gets a BUFx12f of its own beside its
-clock pin, driven from the net one level above the nearest leaf buffer of the
-ungated tree. The SRAM is thus clocked one stage before the registers around it,
-about 15 ps at FF and 20 ps at SS before their mean arrival.
+the tree is built. Afterwards each SRAM gets a BUFx12f beside its clock pin,
+driven from the net one level above the nearest leaf buffer of the ungated tree.
+The SRAM is thus clocked one stage before the registers around it. Links 1 and 3
+and the LUT of station 0 hang on a branch that is earlier still.
+
+.. list-table:: SRAM clock arrival before the mean register arrival, no derates
+   :header-rows: 1
+
+   * - Corner
+     - Mean register arrival
+     - 14 link SRAMs (all but links 1 and 3)
+     - All 20 SRAMs
+   * - SS
+     - 265.7 ps
+     - 22 to 29 ps early
+     - 19 to 49 ps early
+   * - FF
+     - 165.9 ps
+     - 10 to 18 ps early
+     - 10 to 29 ps early
 
 This early clock is deliberate. An SRAM input needs 50 ps of hold at every corner,
 and a write path from a register of the align buffer to the SRAM pins is short,
 so most inputs needed hold buffers when the SRAMs were clocked with the
-registers. The read paths out of the SRAMs have over 300 ps of setup slack, so
-they can give up the time.
+registers. The registers that take the SRAMs' read data have at least 167 ps of
+setup slack at SS on any path into them (406 ps on the LUT reads), so the read
+paths can give up the time. The worst hold slack on an SRAM input is 12.0 ps at
+FF. These SRAM figures are estimates, since the SRAM views are typical only.
+
+The table was measured for this document with OpenROAD on the sign-off run's
+database and extracted parasitics, without derates, so its mean differs a little
+from the sign-off figure below.
 
 The fabric tree
 ---------------
 
 ``ahb_hclk`` reaches 90 registers near the bottom edge, left of the centre, where
-the AHB pins are. Its tree has two levels and about 1 ps of skew. Paths between
-the two clocks are bounded by ``set_max_delay`` with ``-ignore_clock_latency``, so
-the two trees need no balancing against each other.
+the AHB pins are. Its tree is a BUFx24 root and ten BUFx8 leaves, two levels with
+1.2 ps of skew. Paths between the two clocks are bounded by ``set_max_delay`` with
+``-ignore_clock_latency``, so the two trees need no balancing against each other.
 
 The scan enable tree
 --------------------
 
-``scan_en`` is no clock, but it reaches every scan flop and clock gate (about
-14,060 pins) and is rebuilt in the same stage. Electrical repair in placement had left it
-as chains of buffers and inverter pairs 15 to 19 deep. ``flow/cts.tcl`` removes
-those cells and splits the pins by place into clusters: each leaf buffer
-(BUFx6f) drives at most 32 pins, each BUFx12f of the levels above drives at most
-8 buffers, and the port buffer, also a BUFx12f, drives the top level. That gives
-440, 55 and 7 buffers in three levels below the port buffer. The tree is then
-marked to be kept as it is. Both modes hold ``scan_en`` constant, so the timing
-repair would otherwise take it for spare area, resize and remove its buffers,
-and leave chains of leaf buffers behind, as it did in a first run.
+``scan_en`` is no clock, but it reaches every scan flop and clock gate (14,063
+pins) and is rebuilt in the same stage. Electrical repair in placement had left it
+as chains of buffers and inverter pairs, 319 cells on the signed-off layout.
+``flow/cts.tcl`` removes those cells and splits the pins by place into clusters.
+Each leaf buffer (BUFx6f) drives at most 32 pins, each BUFx12f of the levels above
+drives at most 8 buffers, and the port buffer, also a BUFx12f, drives the top
+level. That gives 440, 55 and 7 buffers in three levels below the port buffer.
+The tree is then marked to be kept as it is. Both modes hold ``scan_en``
+constant, so the timing repair would otherwise take it for spare area, resize and
+remove its buffers, and leave chains of leaf buffers behind, as it did in a first
+run.
 
 Port budgets after the tree
 ---------------------------
@@ -109,75 +138,79 @@ Hold
 Hold is repaired at SS and FF together with a margin of 10 ps
 (``hold_margin``), after the tree and again on the global routes. The repair may
 use the kit's delay cells HB1 to HB4, which the platform otherwise bars with the
-other small cells. Freeing them and clocking the SRAMs early together took the
-hold cells of a first run (at ``BEST_N`` = 5) from 8,750 to 4,840.
+other small cells. On the first routed layout (N = 4, first outline), freeing them
+and clocking the SRAMs early together took the hold cells from 8,750 to 4,840
+(``runs/2026-12-20_first_route.rst``).
 
 Most hold cells sit on scan paths, where a scan flop's output drives the next
 flop's scan input directly. In the functional constraints those inputs are
 still timed, so the shift mode gets its hold repair from the same run. The
-final layout holds about 5,070 hold cells, and its worst hold slack is 8.7 ps
-at FF.
+signed-off layout holds 3,751 hold cells, 3,736 of them HB1 to HB4, and its worst
+hold slack is 7.8 ps at FF, on the scan input of ``slave.hrdata[31]``.
 
 Results
 -------
 
-The figures below are from sign-off on the routed layout (extracted parasitics,
-5% derates, clocks propagated). Latency is the mean arrival at a clock's
-registers. The port skew is the largest distance of a register on a port path
-from that mean, and the register skew the largest between two registers joined
-by a path, both over all corners. The slew is taken at TT, as the limit is.
+The figures below are from the whole sign-off run (extracted parasitics, 5%
+derates, clocks propagated). Latency is the mean arrival at a clock's registers.
+The port skew is the largest distance of a register on a port path from that
+mean, and the register skew the largest between two registers joined by a path,
+both over all corners. The slew is taken at TT, as the limit is.
 
-.. list-table::
+.. list-table:: Mean clock latency
    :header-rows: 1
 
-   * - Latency
+   * - Clock
      - SS
      - TT
      - FF
    * - ``clk_core``
-     - 269 ps
-     - 200 ps
-     - 161 ps
+     - 259.9 ps
+     - 198.2 ps
+     - 163.1 ps
    * - ``ahb_hclk``
-     - 78 ps
-     - 59 ps
-     - 48 ps
+     - 69.6 ps
+     - 52.3 ps
+     - 42.3 ps
 
-.. list-table::
+.. list-table:: Skew and slew
    :header-rows: 1
 
    * - Figure
      - Result
      - Limit
    * - register skew, ``clk_core``
-     - 18 ps
+     - 25.9 ps
      -
-   * - port register skew from the mean
-     - 9 ps
-     - 30 ps
+   * - port register skew from the mean, ``clk_core``
+     - 11.1 ps (SS), 9.9 ps (TT), 10.0 ps (FF)
+     - 35.6 ps
+   * - port register skew from the mean, ``ahb_hclk``
+     - 1.0 ps or less
+     - 200 ps
    * - clock slew at register pins
-     - 25 ps
+     - 45.7 ps
      - 60 ps
 
-.. list-table::
+.. list-table:: Trees of the signed-off layout
    :header-rows: 1
 
    * - Tree
      - Buffers
      - Levels
-     - Wire
+     - Routed wire
    * - ``clk_core``
-     - 848, and 20 SRAM buffers
-     - 7 to 8
-     - 22 mm
+     - 598, and 20 SRAM buffers
+     - 6 to 8
+     - 22.0 mm
    * - ``ahb_hclk``
-     - 6
+     - 11
      - 2
-     - 0.3 mm
+     - 0.19 mm
    * - ``scan_en``
      - 502, and the port buffer
      - 3
-     -
+     - 17.8 mm
 
 The SRAM timing rests on their typical-only views with 10% derates, so every
 figure on a path to or from an SRAM is an estimate.

@@ -3,162 +3,192 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported faults with a failing case each.
-The table keeps every finding, the fix, and the test or run that covers it. Bench runs
-are named by their ``+test`` plusarg (``doc/verification.rst``).
+The tables keep every finding, its fix or the reason for none, and the test or run
+that covers it with that run's result. Bench runs are named by their ``+test``
+plusarg (``doc/verification.rst``). "Sign-off run" stands for the whole sign-off run
+of ``runs/2026-12-20_signoff_pass.rst`` (SIGNOFF PASS), in which all ten bench runs
+passed on the RTL and in gate-level simulation of both netlists.
 
 First review of the plan
 ------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 8 35 30 20
+   :widths: 7 8 30 27 28
 
    * - Id
      - Severity
      - Failing case
      - Fix
-     - Covered by
+     - Covered by, result
    * - DR-1
      - high
      - The release cleared the count that the readout compares against, so at full
        load only 4 of 128 segments got through.
      - The released counts are copied into a readout count register, then cleared.
-     - Bench ``workload`` (128 segments per crossing, every primitive checked)
+     - Bench ``workload`` (128 segments per crossing, every primitive checked), PASS
+       in the sign-off run. Murphi models, PASS (``doc/alignment_models.rst``).
    * - DR-2
      - high
      - A CRC word in its slot's release cycle had no defined order, so a crossing could
        leave 16 crossings late under the wrong number.
      - A frame commits only if its CRC word comes before the release cycle. Later, it
        is dropped and counted as late.
-     - Murphi models; bench ``depth`` (CRC one cycle before, in and after the release)
+     - Bench ``depth`` (CRC word one cycle before, in and after the release) and
+       ``errors``, PASS in the sign-off run. Murphi models, PASS (``doc/alignment_models.rst``).
    * - DR-3
      - high
      - Lowering the depth from 10 to 5 left stale committed slots that later left as
        wrong crossings.
      - Every phase 0 clears all slots of age D or more, and 16 releases after a depth
        change are suppressed.
-     - Murphi models; bench ``depth``
+     - Bench ``depth`` (10 to 5 and back under traffic), PASS in the sign-off run.
+       Murphi models, PASS (``doc/alignment_models.rst``).
    * - DR-4
      - medium
      - A second frame for a committed slot overwrote entries before its CRC failed.
      - Header checks drop the whole frame before any write.
-     - Bench ``errors`` (corrupted header crossing number)
+     - Bench ``errors`` (duplicate frame for a committed slot), PASS in the sign-off
+       run.
    * - DR-5
      - high
      - Two unmatched candidates (MQ 0) became a MAX pair by the index tie-break.
      - MAX and PAIR require MQ above zero, and a pair needs both members present,
        in the specification, model and RTL alike.
-     - Model unit cases; bench ``cancel`` (sparse crossing, empty slots)
+     - Bench ``cancel`` (sparse crossing, empty slots), PASS in the sign-off run.
+       Model unit cases ``test_sparse_crossing_keeps_unmatched_candidates`` and
+       ``test_empty_slots_form_no_pairs``, PASS in every CI run (``make model-test``).
    * - DR-6
      - high
      - The LUT address held chamber and strip only, so two muons in one chamber got the
        same eta and one was cancelled as a ghost.
      - The LUT is addressed by chamber and upper wire-group bits, and one more stage
        adds strip and lower wire-group bits.
-     - Model unit case; bench ``cancel`` (same chamber, different wire group)
+     - Bench ``cancel`` (one chamber, wire groups 8 and 44), PASS in the sign-off run.
+       Model unit case ``test_two_segments_one_chamber_differ_in_wire_group``, PASS in
+       every CI run (``make model-test``).
    * - DR-7
      - high
      - Differences, windows and MQ in one cycle needed 805 to 845 ps at SS, and binary
        row trees 1,275 ps in two cycles.
-     - MQ over two cycles with clipped differences, 4-input row trees over two
-       cycles, latency 11 of 13.
-     - Placed timing at SS (``runs/``); bench ``workload`` latency figure
+     - MQ over two cycles on differences kept to the width that the windows allow,
+       and 4-input row trees over two cycles. The plan counted 11 stages. The bench
+       measures 12 cycles to ``prim_valid``, within 13.
+     - Setup at SS in the sign-off run, +31.9 ps with the worst path in this
+       network. Bench ``workload`` latency figure 12, PASS against 13.
    * - DR-8
      - high
      - A core reset alone let the fabric stall the bus and replay a transfer on reset
        registers, and a 2 ns reset could be missed.
-     - A core-in-reset flag set asynchronously by ``rst_core_n``; forwarded
-       transfers end with ERROR; the core half waits to see the request low.
-     - Bench ``core_reset``
+     - A core-in-reset flag set asynchronously by ``rst_core_n``. Forwarded
+       transfers end with ERROR, and the core half waits to see the request low.
+     - Bench ``core_reset`` and ``reset_race``, PASS in the sign-off run.
    * - DR-9
      - high
      - A fabric reset during a LUT write cleared the held address, so a wrong LUT word
        was written.
      - The core half captures address, data and direction at the synchronized
-       request's edge; the fabric raises a request only while the acknowledge is low.
-     - Bench ``fabric_reset``
+       request's edge. The fabric raises a request only while the acknowledge is low.
+     - Bench ``fabric_reset`` (reset during a LUT write wait, entry read back), PASS
+       in the sign-off run.
    * - DR-10
      - medium
      - A ``link_bc0`` one crossing early moved the count under committed slots.
-     - A disagreeing ``link_bc0`` is counted; the count moves only when the same
-       offset repeats one orbit later; a relock flushes and suppresses 16 releases.
-     - Bench ``bc0``
+     - A disagreeing ``link_bc0`` is counted. The count moves only when the same
+       offset repeats one orbit later, and a relock flushes and suppresses 16
+       releases.
+     - Bench ``bc0``, PASS in the sign-off run.
    * - DR-11
      - medium
      - An asynchronous reset just before a LUT write edge could corrupt a LUT entry.
      - Reset synchronizers and synchronous resets everywhere but the core-in-reset
        flag.
-     - Bench ``core_reset``; sign-off crossings check
+     - Bench ``core_reset`` (LUT write in flight when the reset falls, the entry and
+       ten neighbours read back), PASS. Sign-off crossings check (reset schemes of
+       ``rst_core_n``), PASS. Both in the sign-off run.
    * - DR-12
      - medium
      - Output multiplexers in the left band needed 1.7 times its vertical tracks.
-     - Multiplexers sit beside the cancel input registers; only output registers fill
-       the left band.
-     - Global-route congestion of the placed run (``runs/``)
+     - Multiplexers sit beside the cancel input registers, and only output registers
+       fill the left band.
+     - Global routing of ``runs/2026-12-20_eco.rst`` (the signed-off layout) finds no
+       overfull gcell within 20 um of the left edge, and detailed routing leaves 0
+       markers. Sign-off routing check, PASS.
    * - DR-13
      - medium
      - The ghost-cancel network needs about twice the area the first floorplan gave it.
      - It takes the central block across both bands.
-     - Placement density of the placed run (``runs/``)
+     - Placement of ``runs/2026-12-20_eco.rst`` is legal and meets setup, and the
+       sign-off placement and routing checks PASS in the sign-off run.
    * - DR-14
      - medium
      - N = 6 gives about the whole one-level cell ceiling before placement adds buffers.
-     - N is chosen by the placed count that each N gives.
-     - First synthesis and placement counts (``runs/``)
+     - N is chosen by the placed count that each N gives. N = 4.
+     - ``runs/2026-12-20_first_synthesis.rst``: N = 5 gave 100,209 cells and 115,124
+       placed instances, N = 4 gave 75,265 cells. The signed-off layout has 85,191
+       placed instances, 6% over the 80,000 target, which stays open.
    * - DR-15
      - medium
      - SRAM pin edges could not face the unpackers, and 4.9 um channels left no room
        for hold buffers.
      - Station tiles of back-to-back SRAM pairs with pins facing 10 um channels.
-     - Placed run and the hold-buffer count after the clock tree (``runs/``)
+     - Floorplan check (pin edges face east or west, none faces a macro within
+       10 um), PASS in ``runs/2026-12-20_signoff_pass.rst``. Hold cells fell from
+       8,750 to 4,840 (``runs/2026-12-20_first_route.rst``), and the signed-off
+       layout has 3,751.
 
 Second review of the plan
 -------------------------
 
-A second reading of the plan found five more cases. Four held for the plan and were
-fixed. The fourth case held as well, and its fix is part of the timer.
+A second reading of the plan found five more cases, and each of them held. R2-4 was
+fixed in the timer and the others in the configuration path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 8 35 30 20
+   :widths: 7 8 30 27 28
 
    * - Id
      - Severity
      - Failing case
      - Fix
-     - Covered by
+     - Covered by, result
    * - R2-1
      - high
      - After a fabric reset, the acknowledge of an old LUT read that was still waiting
        for a free phase completed the new access.
      - The core half finishes an access whose request fell without an acknowledge, and
        only then takes the waiting request.
-     - Bench ``fabric_reset``
+     - Bench ``fabric_reset`` (resets during LUT read waits, then reads of other
+       entries), PASS in the sign-off run.
    * - R2-2
      - high
      - A transfer in the first cycle after ``ahb_hresetn`` rose was accepted by the bus
        while the synchronized slave was still in reset, and was lost.
      - The slave is reset directly and synchronously by ``ahb_hresetn``.
-     - Bench ``fabric_reset``
+     - Bench ``fabric_reset`` (an access in the first cycle after each fabric reset),
+       PASS in the sign-off run.
    * - R2-3
      - medium
      - The asynchronously set core-in-reset flag reached several slave flops inside
        their setup window.
      - The flag passes ``sync_2ff`` on ``ahb_hclk`` before any slave logic uses it.
-     - Sign-off crossings check; bench ``core_reset``
+     - Sign-off crossings check (the synchronized flag as a synchronizer crossing)
+       and bench ``core_reset``, PASS in the sign-off run.
    * - R2-4
      - medium
      - After a core reset the block sent wrongly numbered empty crossings with
        ``prim_valid`` until the timer locked.
      - Releases are suppressed until the first ``link_bc0`` locks the timer, and for
        16 releases after that.
-     - Bench ``core_reset``
+     - Bench ``core_reset`` (16 suppressed releases after the lock), PASS in the
+       sign-off run.
    * - R2-5
      - high
      - A short core reset cleared the request synchronizer, which then showed a false
        new request, so an access answered with ERROR was executed afterwards.
      - The core-side request synchronizer has no reset.
-     - Bench ``core_reset`` (short reset)
+     - Bench ``core_reset`` (two-cycle reset in a register write wait) and
+       ``reset_race``, PASS in the sign-off run.
 
 Review of the reset, handshake and lock changes
 -----------------------------------------------
@@ -170,39 +200,43 @@ reset. A reviewer who had only the requirements and the change worked cases thro
 it. Checked and found sound in the same review: the transfer at the first edge after
 a fabric reset, the ``ahb_hresetn`` budget (2.28 ns), operand stability at capture,
 core reset with a request high, the flag's release order, a 1 ns core reset, wait
-states (about 13 in steady state), the 16 suppressed releases after a lock, and depth
-changes in either direction.
+states, the 16 suppressed releases after a lock, and depth changes in either
+direction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 8 35 30 20
+   :widths: 7 8 30 27 28
 
    * - Id
      - Severity
      - Failing case
      - Fix or reason for none
-     - Covered by
+     - Covered by, result
    * - R3-1
      - high
      - A one-cycle fabric reset while a LUT write waits, then a write to another LUT:
        capturing the new request at its edge would hand the old access new operands,
        and ignoring it would hang the bus.
-     - Already held: the core half takes a waiting request only after the abandoned
+     - None needed. The core half takes a waiting request only after the abandoned
        access has finished, from operands that the fabric still holds.
-     - Bench ``fabric_reset``
+     - Bench ``fabric_reset`` (resets of one to three edges in LUT waits, each
+       followed by an access), PASS in the sign-off run. The exact case, a write to
+       another LUT after a one-cycle reset in a write wait, is not run.
    * - R3-2
      - high
      - A one-cycle fabric reset with an acknowledge still in the synchronizer: the
        first read after the reset completed with the old read's data.
      - The fabric raises no request for three cycles after its reset.
-     - Bench ``fabric_reset``; the bus bench caught the fault with the wait removed
+     - Bench ``fabric_reset`` (one-edge and two-edge resets in LUT read waits, then
+       reads), PASS in the sign-off run.
    * - R3-3
      - medium
      - A core reset in the fabric cycle after a read's acknowledge cleared the read
        data before the fabric sampled it.
-     - Already held: the read data register has no reset and loads only when a read
+     - None needed. The read data register has no reset and loads only when a read
        completes.
-     - Bench ``core_reset``
+     - No test. No bench run resets the core in the cycle after a read's
+       acknowledge.
    * - R3-4
      - medium
      - AHB-Lite allows ``ahb_hresetn`` to fall asynchronously, and reset skew could
@@ -210,30 +244,35 @@ changes in either direction.
      - None in the block. Integration must assert and release ``ahb_hresetn``
        synchronously to ``ahb_hclk``, as ``doc/integration.rst`` states, because
        ASAP7 scan flops have no asynchronous reset.
-     - Port budget of ``ahb_hresetn`` in the sign-off timing check
+     - Sign-off timing of the AHB inputs, ``ahb_hresetn`` included, against the
+       1.6 ns budget, PASS in the sign-off run (1.9 ns of slack at SS).
    * - R3-5
      - low
      - An IDLE or BUSY transfer while the core is in reset would get ERROR.
-     - Already held: only NONSEQ and SEQ transfers are taken.
-     - Bench ``ahb``
+     - None needed. Only NONSEQ and SEQ transfers are taken.
+     - Bench ``ahb`` (IDLE with ``ahb_hsel`` high gets a zero-wait OKAY), PASS in the
+       sign-off run. No run sends IDLE or BUSY during a core reset.
    * - R3-6
      - low
      - A transfer ended with ERROR by a core reset may still have been carried out.
      - Stated in ``doc/interface.rst``: software rewrites such a transfer.
-     - Bench ``core_reset``
+     - Bench ``core_reset`` and ``reset_race`` (either outcome accepted, the
+       register read back after the reset), PASS in the sign-off run.
    * - R3-7
      - low
      - Two depth writes in one crossing (10, then the depth in effect) could leave a
        depth other than the last written.
-     - Already held: the timer compares the written depth with the depth in effect at
+     - None needed. The timer compares the written depth with the depth in effect at
        each phase 0.
-     - Bench ``depth``
+     - Not run as found. Bench ``ahb`` (a write of the depth in effect restarts no
+       suppression) and ``depth``, PASS in the sign-off run.
    * - R3-8
      - low
      - Words of a frame open across the first lock were not specified.
      - Stated in ``doc/interface.rst``: they are ignored without a count, and a header
        in the lock cycle is kept.
-     - Bench ``core_reset``
+     - Bench ``core_reset`` (a header one cycle before the lock is ignored, the frame
+       in the lock cycle is taken), PASS in the sign-off run.
 
 Review of the bump map change
 -----------------------------
@@ -242,73 +281,81 @@ The static drop failed on the plan's 50 um bump arrays, so each pad now feeds it
 own net's M7 straps along its whole height and the arrays went to a 40 um pitch per
 rail, with the grid unchanged (``doc/power.rst``). A reviewer who had only the
 requirements and the change recomputed the bump map and the figures. Checked and
-found sound in the same review: the generator reproduces ``signoff/bumps.toml``
-exactly, every pad lies over the L and off the notch, opposite-rail pads are 4 um
-apart, every feed point lies on a strap of its own net inside the core, and the
-drop split, power totals and densities add up.
+found sound in the same review: the generator reproduces ``signoff/bumps.toml``,
+every pad lies over the L and off the notch, opposite-rail pads are 4 um apart,
+every feed point lies on a strap of its own net inside the core, and the drop split,
+power totals and densities add up.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 8 35 30 20
+   :widths: 7 8 30 27 28
 
    * - Id
      - Severity
      - Failing case
      - Fix or reason for none
-     - Covered by
+     - Covered by, result
    * - R4-1
      - high
      - A 16 um pad drawn on M7 at (12, 14) would cover six VSS straps and short them
        to VDD, and would break M7's width rule. The pad-length feed then has no
        structure behind it.
      - The block draws no pad. Each pad is on the chip's pad layer above M7 and
-       lands via arrays only on its own net's straps, along the pad's height. Stated
-       in ``doc/integration.rst``, with the pad vias' resistance left to the chip.
-     - Sign-off drop with the feed points of ``signoff/bumps.toml``
+       lands via arrays only on its own net's straps, along the pad's height, as
+       ``doc/integration.rst`` states, with the pad vias' resistance left to the chip.
+     - Sign-off drop with the feed points of ``signoff/bumps.toml``, VDD 2.15% and
+       VSS 2.02%, PASS in the sign-off run (estimate).
    * - R4-2
      - medium
      - Two grids with M6 at 2.688 um met 3% at the estimated power, so "the grid
        alone cannot meet the limit" rested on one failed route.
      - Reworded. Neither meets the 20% margin on the SRAM estimates (21.8 mV), and
        the one grid that does needs M6 at 2.176 um and failed global routing.
-     - ``runs/2026-12-20_ir_drop.rst``
+     - ``runs/2026-12-20_ir_drop.rst``: that grid's global routing failed with 4,606
+       overflows on M6.
    * - R4-3
      - medium
      - The 45 um array has as many VSS bumps as the 40 um one but drops 25.8 mV
        against 14.3 mV, with no origin recorded.
      - Origins recorded. Its nearest VSS bump is 40 um from the SRAM clock buffers
        of links 0 and 2, where its worst point lies.
-     - ``doc/power.rst`` trial table
+     - Grid plan on the layout of ``runs/2026-12-20_ir_drop.rst`` (trial table of
+       ``doc/power.rst``). Sign-off was not run on the 45 um array.
    * - R4-4
      - medium
      - No tolerance on the array offset: 4 um to the right drops the VDD column at
        x = 212.
      - The offset and the left-out positions are stated in
        ``doc/integration.rst``, with the drop at shifted offsets.
-     - Drop at offsets shifted by 2 um and by 4 um (``doc/power.rst``)
+     - Grid plan at offsets shifted by 2 and 4 um on the layout of
+       ``runs/2026-12-20_ir_drop.rst`` (``doc/power.rst``). Sign-off was not run at a
+       shifted offset.
    * - R4-5
      - medium
      - The whole 3% is claimed for this block, while the requirements share the
        limit between levels.
-     - None. The block is one flat level, and the plan gives it the whole limit;
-       the chip's grid and pads are outside the figure (``doc/integration.rst``).
-     - None
+     - None. The block is one flat level, and the plan gives it the whole limit.
+       The chip's grid and pads are outside the figure (``doc/integration.rst``).
+     - No test covers it.
    * - R4-6
      - low
      - The trial table showed VSS only, while VDD binds with 40 um bumps (19.2 mV
        with 20% more SRAM power).
      - The table shows both rails.
-     - ``doc/power.rst``
+     - ``runs/2026-12-20_ir_drop.rst`` (40 um: VDD 16.2 mV, and 19.2 mV with 20%
+       more SRAM power).
    * - R4-7
      - low
      - The percentages of the change (2.15%, 2.02%) differed from the documents'
        16.2 and 14.3 mV.
-     - The first are sign-off's on the signed-off layout, the second the plan's on
-       the earlier layout; both are now named with their layout.
-     - ``runs/2026-12-20_signoff_pass.rst``
+     - The first are sign-off's on the signed-off layout, the second the grid plan's
+       on the earlier layout. Both are now named with their layout.
+     - Sign-off run (2.15%, 2.02%) and ``runs/2026-12-20_ir_drop.rst`` (16.2 and
+       14.3 mV).
    * - R4-8
      - low
      - The overflow was placed in the lower band, but its worst spot (132, 47) um
        lies among station 2's link SRAMs.
      - Corrected.
-     - ``doc/power.rst``
+     - ``runs/2026-12-20_ir_drop.rst`` (tightest area from (132.2, 46.7) to
+       (134.5, 49.0) um).

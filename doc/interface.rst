@@ -17,7 +17,8 @@ port is the ``clk_core`` period that ends at the rising edge where the input is
 sampled or after which an output changes.
 
 ``N`` is the number of candidates kept per station, the package constant ``BEST_N``
-in ``rtl/mpu_pkg.sv``. The block has 4N candidates.
+in ``rtl/mpu_pkg.sv``, and ``INFO`` reads it back. It is 4, so the block has 4N = 16
+candidates and 120 pairs.
 
 Ports
 -----

@@ -5,15 +5,22 @@ mpu has one supply pair, VDD and VSS, fed from bumps on M7. The grid is built
 by ``flow/pdn.tcl``, which the floorplan stage sources once the SRAMs are
 placed and the rows and taps exist. It holds the static drop of each rail
 within 3% of the supply, and the whole of that limit belongs to this level.
+On the signed-off layout (``runs/2026-12-20_eco.rst``) the whole sign-off run of
+``runs/2026-12-20_signoff_pass.rst`` reads 15.0 mV (2.15%) on VDD and 14.2 mV
+(2.02%) on VSS, with 155.8 mW at the workload. Those figures rest on the
+specification's estimated SRAM powers, so they are estimates.
 
 Structure
 ---------
 
 The cell rows get the usual M1 and M2 followpin rails. The mesh above them is
 horizontal M6 and vertical M7 straps, 0.544 um wide, which is the widest
-width in the M6 and M7 width tables, so more metal means a finer pitch. Each pitch below is for one rail, with the other rail's strap
-half a pitch away, and every pitch is a whole number of its layer's tracks.
-The first VDD strap lies 1.368 um from the core's corner, on a track.
+width in the M6 and M7 width tables, so more metal means a finer pitch. Each
+pitch below is for one rail, with the other rail's strap half a pitch away, and
+every pitch is a whole number of its layer's tracks. The first VDD strap lies
+1.368 um from the core's corner, on a track. The plan started from straps every
+5.4 um on both layers, and the freeze outline (commit b4710cf) took them to the
+pitches below.
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +78,16 @@ The limit is 3% of the 0.7 V typical supply, 21 mV on each rail, at the
 typical corner that sign-off uses for the drop. The specification gives 3 mW
 for each fakeram7_128x64 and 2 mW for each fakeram7_256x32 as estimates.
 Sign-off adds those figures to the SRAMs' own Liberty power, which at the
-workload is 3.9 mW for a fakeram7_128x64 (its clock pin energy and leakage), so
-each link SRAM counts 6.9 mW. Of the 156 mW of the workload the SRAMs take
-134 mW and the logic 22 mW. The first sizing assumed 56 mW of SRAM power and
-51 mW of logic spread evenly, so it put less than half of the real load on the
-SRAM tiles, where the worst points are. Every SRAM figure, and so every drop
+workload is 3.9 mW for either SRAM (its clock pin energy and leakage), so each
+link SRAM counts 6.9 mW and each LUT SRAM 5.9 mW. In the whole sign-off run the
+SRAMs take 134.4 mW of the 155.8 mW and the logic 21.4 mW. The power run of
+``runs/2026-12-20_ir_drop.rst`` had the same SRAM power and 156.2 mW in all. The
+first sizing assumed 56 mW of SRAM power and 51 mW of logic spread evenly
+(``runs/2026-12-20_ir_drop.rst``), so it put less than half of the real load on
+the SRAM tiles, where the worst points are. Every SRAM figure, and so every drop
 figure here, is an estimate.
 
-.. list-table:: Workload power by region, as sign-off counts it
+.. list-table:: Workload power by region in the whole sign-off run, each SRAM counted where its centre lies
    :header-rows: 1
 
    * - Region
@@ -86,39 +95,42 @@ figure here, is an estimate.
      - SRAM power (mW)
      - Logic power (mW)
      - Density (W/mm2)
-   * - Upper arm beside the notch (x 74 to 149 um, y above 87.5 um)
-     - 8
-     - 53.3
-     - 5.7
-     - 9.0
-   * - Lower band south of the notch (x above 149 um, y below 87.5 um)
-     - 5
-     - 33.6
-     - 6.0
-     - 6.1
-   * - The rest of the L
+   * - Upper arm beside the notch (x 74.5 to 149.0 um, y above 87.5 um)
+     - 10
+     - 67.2
+     - 5.5
+     - 11.1
+   * - Lower band south of the notch (x above 149.0 um, y below 87.5 um)
      - 7
      - 47.4
-     - 10.1
-     - 2.9
+     - 6.1
+     - 8.2
+   * - The rest of the L
+     - 3
+     - 19.7
+     - 9.8
+     - 1.5
 
 We size the grid with ``flow/grid_plan.tcl`` (``make grid-plan``). It runs
 OpenROAD's static solver on the final layout with the instance powers of a
 sign-off power run, the kit's sheet and cut resistances (M6 0.380 and M7 0.401
 ohm a square, V5 11.8 and V6 8.2 ohm a cut) and the feed points of
 ``signoff/bumps.toml``, and it can make layers ideal, replace the grid or
-scale the SRAM powers. On the layout of the first sign-off run it gives
-exactly sign-off's figures (VSS 36.7 mV, VDD 24.9 mV). The router's own
-solver read 41.4 mV on the same input, so the plan does not use it.
+scale the SRAM powers. On the layout of ``runs/2026-12-20_ir_drop.rst`` it gives
+sign-off's figures (VSS 36.7 mV, VDD 24.9 mV).
+The router's own solver disagreed with sign-off on the same input, so the plan
+does not use it.
 
 Where the drop comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Making the layers from M7 down ideal one group at a time splits the worst
-drop into its segments. The drop left with a group ideal is the share of the
-layers below it.
+The figures in this section and the next come from ``flow/grid_plan.tcl`` on the
+layout and power run recorded in ``runs/2026-12-20_ir_drop.rst``, the
+freeze-outline layout rebuilt at commit 5dbc887 with its 50 um bump map. Making the
+layers from M7 down ideal one group at a time splits the worst drop into its
+segments. The drop left with a group ideal is the share of the layers below it.
 
-.. list-table:: Worst drop in mV with the layers above each level ideal, first layout and bump map
+.. list-table:: Worst drop in mV with the layers above each level ideal, 50 um bumps fed on the pad's centre line
    :header-rows: 1
 
    * - Ideal layers
@@ -146,12 +158,13 @@ stripes with their V4 and V5 less than 1 mV together, and the rails and their
 stacks about 4 mV. So no resistance was missing from the first model. The
 feed and the long way along M7 dominate, and the SRAM load made them count
 more. Each bump used to feed its straps at one point on the pad's centre
-line, and VSS has only 11 bumps, none within 40 um of link 12's SRAM.
+line, and the 50 um map had only 11 VSS bumps, none within 40 um of link 12's
+SRAM.
 
 The pads are not drawn in this block. Each sits on the chip's pad layer above
 M7 and lands via arrays on every M7 strap of its own net under it, along the
 pad's whole height, while the other net's straps and the signal wires under it
-pass untouched (``integration.rst``). So ``flow/bumps.py`` now feeds every
+pass untouched (``doc/integration.rst``). So ``flow/bumps.py`` now feeds every
 strap of the pad's net under a pad at eight points 2 um apart. That alone takes
 VSS from 36.7 to 24.6 mV and VDD from 24.9 to 17.6 mV. The resistance of the
 pad's own vias is left to the chip, like its grid above the bumps.
@@ -161,9 +174,12 @@ Grid or bumps
 
 With that feed, denser straps were tried first, since they are the block's
 own. The origin of each bump array is the one ``flow/bumps.py`` picks for its
-pitch, and a blank is a rail or a power that was not run.
+pitch, and a blank is a rail or a power that was not run. The run record keeps the
+rows of the grid as built, the best strap trial and the M6 at 2.688 um trials on
+VSS, and the 45 um VSS figure. The other figures were taken in the same trials and
+are kept only here.
 
-.. list-table:: Worst drop in mV, pad-length feeds, on the layout of the first sign-off run
+.. list-table:: Worst drop in mV, pad-length feeds, layout of runs/2026-12-20_ir_drop.rst
    :header-rows: 1
 
    * - Trial
@@ -227,7 +243,9 @@ With 40 um bumps VDD is the weaker rail: 16.2 mV against 14.3 mV on VSS, and
 19.2 mV against 16.5 mV with 20% more SRAM power, which leaves 1.8 mV. The
 bump feeds and M7 still carry most of it (9.8 mV on VDD, 8.4 mV on VSS), and
 the rails about 4 to 5 mV. On the signed-off layout, which came from a later
-netlist, sign-off reads 15.0 mV on VDD and 14.2 mV on VSS (2.15% and 2.02%).
+netlist, the whole sign-off run of ``runs/2026-12-20_signoff_pass.rst`` reads
+15.0 mV on VDD at the SRAM of link 1 and 14.2 mV on VSS at the SRAM clock buffer of
+link 2 (2.15% and 2.02%). VDD keeps 6.0 mV of the 21 mV.
 
 Bump map
 --------
@@ -237,7 +255,8 @@ pitch off the VDD array in both directions, so the nearest bump of the other
 rail is 28 um away and the pads are 4 um apart. A bump is kept where its whole
 pad lies over the L. ``flow/bumps.py`` places the two arrays so that the
 farthest point of the L from its nearest bump of either rail is as close as
-it can be, which puts a VDD bump at (12, 14).
+it can be, which puts a VDD bump at (12, 14). Every point of the L then lies
+within 45.2 um of a bump of each rail.
 
 .. list-table:: Bump centres (um)
    :header-rows: 1
@@ -261,8 +280,9 @@ it can be, which puts a VDD bump at (12, 14).
 That is 20 VDD and 16 VSS bumps. The chip must place its bump array at this
 offset from the block's origin, and each pad must meet every M7 strap of its
 net under it along the pad's whole height. The drop moves with the offset as
-below (``flow/grid_plan.tcl``, layout of the first sign-off run, SRAMs as
-estimated). At 4 um to the right the VDD column at x = 212 leaves the die.
+below (``flow/grid_plan.tcl`` on the layout of ``runs/2026-12-20_ir_drop.rst``, SRAMs
+as estimated). At 4 um to the right the VDD column at x = 212 leaves the die. These
+offset figures are kept only here.
 
 .. list-table:: Worst drop in mV with the arrays shifted
    :header-rows: 1
@@ -298,17 +318,20 @@ includes. It must run again after any change to either (``make bumps``).
 What was checked
 ----------------
 
-On the floorplans of both outlines, OpenROAD's connectivity check finds every
-shape of VDD and VSS connected, and nothing of the grid lies in the notch. The
-kit's DRC deck, run on a 70 x 60 um window of the first outline around the
-inner corner of the notch and stations 2 and 3, finds the via-array markers that stock
-grids also have (``V2.M3.AUX.2`` to ``V6.M7.AUX.2``), markers on shapes cut by
-the window's edge, and ``M4.W.3`` on the V4 landing pads. Those pads are
-exactly the overlap of an M5 strap with an SRAM's 96 nm supply stripe, and
-the SRAMs have no layout, so the deck sees a pad of a width it forbids on its
-own. Sign-off counts such markers inside a macro's pins as the abstract's and
-leaves them out.
+In the whole sign-off run of ``runs/2026-12-20_signoff_pass.rst`` the grid check
+finds both supplies fed and no pin or shape cut off, the drop passes on both rails
+with the 960 and 752 feed points of ``signoff/bumps.toml``, and DRC and LVS pass.
+The deck ran on 83 of the die's 414 windows, as sign-off does by default.
 
-The drop figures above come from ``flow/grid_plan.tcl`` on the layout and
-power run recorded in ``runs/2026-12-20_ir_drop.rst``. Sign-off's own figures
-for the 40 um bump map are in the whole run recorded in ``runs/``.
+When the grid was written, OpenROAD's connectivity check found every shape of VDD
+and VSS connected on the floorplans of both outlines, and nothing of the grid in
+the notch. The kit's DRC deck, run then on a 70 x 60 um window of the first outline
+around the inner corner of the notch and stations 2 and 3, found the via-array
+markers that stock grids also have (``V2.M3.AUX.2`` to ``V6.M7.AUX.2``), markers on
+shapes cut by the window's edge, and ``M4.W.3`` on the V4 landing pads. Those pads
+are the overlap of an M5 strap with an SRAM's 96 nm supply stripe, and the SRAMs
+have no layout, so the deck sees a pad of a width it forbids on its own. Sign-off
+counts such markers inside a macro's pins as the abstract's and leaves them out.
+
+Not run: sign-off's drop with 20% more SRAM power. Only the grid plan has been run
+at that power, on the layout of ``runs/2026-12-20_ir_drop.rst``.

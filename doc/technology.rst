@@ -65,10 +65,11 @@ m + 1 to N when m < N, and an OVERUNDER table for each pair of a metal below
 and a metal above when 1 < m < N. The cut file keeps exactly these tables for
 N = 7, so M7 becomes the top metal with nothing above it.
 
-The cut is needed. We routed a small test design on the seven-metal setup
-twice, once on M1 to M5 and once with its pins on M6 and M7 so that those
-layers carry wire, and extracted every net three ways. The reference is the
-kit's nine-metal LEF with the kit's rules.
+The cut is needed. When the setup was written (commit 3df3fff) we routed a small
+test design on the seven-metal setup twice, once on M1 to M5 and once with its pins
+on M6 and M7 so that those layers carry wire, and extracted every net three ways.
+The reference is the kit's nine-metal LEF with the kit's rules. The test design and
+this trial are not kept in the project, and ``runs/`` has no record of it.
 
 .. list-table::
    :header-rows: 1
@@ -96,28 +97,35 @@ Both the layout tool and OpenROAD read the derived LEF with the cells and the
 two SRAM abstracts (fakeram7_128x64 and fakeram7_256x32). Both find seven
 routing layers, M1 to M7, six vias and eight via rules, and the SRAMs as
 blocks of 16.72 x 21.6 um and 8.36 x 42 um. A DEF streamed through the
-derived KLayout technology keeps its vias on V1 to V6.
+derived KLayout technology keeps its vias on V1 to V6. On the installed kit,
+``make platform`` removes 187 extraction tables, and a run into a scratch folder
+writes the same files as the build's, apart from the folder's own path.
 
-``checks/gds_layers.py`` holds the final GDS to the seven-metal stack. It
-takes the GDS numbers of the metals above M7 and their vias from the kit's own
-layer map at run time, and fails when any shape of any datatype lies on one of
-those layers, or when the file cannot be read:
+In the whole sign-off run of ``runs/2026-12-20_signoff_pass.rst`` the routing check
+finds no net above M7, signal or supply, and the extraction of that run annotates
+every loaded net at SS, TT and FF.
+
+``checks/gds_layers.py`` holds the final GDS to the seven-metal stack, and
+``make gds`` runs it on every GDS it merges. It takes the GDS numbers of the metals
+above M7 and their vias from the kit's own layer map at run time, and fails when
+any shape of any datatype lies on one of those layers, or when the file cannot be
+read:
 
 .. code-block:: sh
 
    $PYTHON_EXE checks/gds_layers.py build/mpu/6_final.gds
 
 On a test GDS with one box on M7 and one on M8 it prints the line below and
-exits with 1:
+exits with 1. That test GDS is made by hand and is not kept in ``tests/cases/``.
 
 .. code-block:: text
 
    gds_layers: FAIL tiny_m8.gds has shapes above M7: 1 on 80/0 (M8 80/0,
    M8.LABEL 80/2, M8.PIN 80/251) in tiny, first at 2,1.272 um
 
-On the GDS of the floorplan with its power grid it passes:
+On the GDS of the signed-off layout it passes:
 
 .. code-block:: text
 
-   gds_layers: PASS real_fp.gds has no shape on M8, M9, V7, V8, V9 (GDS layers
-   75, 80, 85, 90, 95), top cell mpu
+   gds_layers: PASS build/mpu/6_final.gds has no shape on M8, M9, V7, V8, V9
+   (GDS layers 75, 80, 85, 90, 95), top cell mpu

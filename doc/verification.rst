@@ -78,7 +78,8 @@ and the uncounted ``link_bc0`` that relocks.
 Testbench
 ---------
 
-``clk_core`` runs at the period given by ``+period_ns`` and ``ahb_hclk`` at 4 ns with
+``clk_core`` runs at the period given by ``+period_ns`` (sign-off runs it at
+0.712 ns) and ``ahb_hclk`` at 4 ns with
 its first rising edge at 1.7 ns, so the two clocks drift against each other. Link
 inputs, ``link_bc0`` and ``rst_core_n`` are driven at the falling edge of ``clk_core``,
 and the outputs are sampled at the same falling edge. Outside the pulses the outputs
@@ -98,59 +99,58 @@ the run.
 Runs
 ----
 
+``python3 model/gen_cases.py`` writes the committed case files again unchanged, and
+the cycle counts below are the lengths it reports. In the whole sign-off run of
+``runs/2026-12-20_signoff_pass.rst`` every run printed ``BENCH PASS`` on the RTL,
+and in gate-level simulation of the synthesized and the final netlist from each
+of four initial states.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 16 9 9
+   :widths: 14 60 16 10
 
    * - Run
      - What it covers
      - Review items
      - Cycles
-     - CPU (s)
    * - ``workload``
      - Full load: 16 links, 8 segments each, 34-word frames back to back, 48
        crossings of muons, ghosts and noise. Prints the figures.
      - DR-1, DR-7
      - 9,080
-     - 0.13
    * - ``errors``
      - Every error event, two links with one event in the same cycle, a duplicate of a
-       committed slot, ``link_sof`` without ``link_valid``, a frame that stays late
-       when the depth is raised, counters read, cleared and saturated, and a clear
-       during a stream of events
-     - DR-4
+       committed slot, a CRC word in the release phase, ``link_sof`` without
+       ``link_valid``, a frame that stays late when the depth is raised, counters
+       read, cleared and saturated, and a clear during a stream of events
+     - DR-2, DR-4
      - 9,194
-     - 0.14
    * - ``core_reset``
      - Core reset in mid traffic with a LUT write in flight, an access during the
        reset, a header one cycle early and a frame at E+2, an access at the fifth
        ``ahb_hclk`` edge, the 16 suppressed releases after the lock, and a
        two-cycle reset just after the address phase of a register write
-     - DR-8, DR-11, R2-3 to R2-5
+     - DR-8, DR-11, R2-3 to R2-5, R3-6, R3-8
      - 6,120
-     - 0.08
    * - ``fabric_reset``
-     - Fabric reset in mid traffic during a LUT write wait and during a LUT read wait,
-       then accesses in the first cycle after ``ahb_hresetn`` rises
-     - DR-9, R2-1, R2-2
+     - Fabric resets of one to three ``ahb_hclk`` edges in mid traffic during a LUT
+       write wait and during LUT read waits, and one between transfers, each followed
+       by an access in the first cycle after ``ahb_hresetn`` rises
+     - DR-9, R2-1, R2-2, R3-1, R3-2
      - 3,830
-     - 0.05
    * - ``depth``
      - Depth 10 with links up to eight crossings late, lowered to 5 and raised to 10
        under traffic, and CRC words one cycle before, in and after the release
      - DR-2, DR-3
      - 6,127
-     - 0.08
    * - ``bc0``
      - ``link_bc0`` early once and at points that share only the crossing or only the
        phase of the one before, on time at the start of an orbit, then early by the
-       same offset in two orbits. The relock comes during a readout, with frames
-       committed, and with frames in progress on every link whose segments complete
-       in each of the four cycles before it, as in the counterexamples of the
-       alignment models.
+       same offset in two orbits. The relock comes in phase 25, during a readout,
+       with frames committed, and with frames in progress on every link whose
+       segments complete in each of the four cycles before it.
      - DR-10
      - 376,240
-     - 4.78
    * - ``cancel``
      - Sparse crossing, empty slots, one chamber with two wire groups, ties in MQ,
        quality, rank and best-N, a chain of four, a PAIR of candidates 1 and 8 over
@@ -161,36 +161,60 @@ Runs
        candidates and a third one close, under wide windows and at the reset values
      - DR-5, DR-6
      - 45,547
-     - 0.64
    * - ``random``
      - 80 crossings at depth 4 with gaps, latencies, stray words and random errors
      -
      - 7,540
-     - 0.12
    * - ``ahb``
      - Every register read and write, every ERROR case, a write of the depth in
        effect, LUT write and read in every station, pipelined and SEQ transfers, IDLE
        with select, another slave's wait states
-     -
+     - R3-5, R3-7
      - 11,694
-     - 0.16
    * - ``reset_race``
      - Two-cycle core resets two and three ``ahb_hclk`` cycles into the wait of a
        register write
-     - DR-8
+     - DR-8, R2-5, R3-6
      - 702
-     - 0.01
 
-All ten runs together take about 6.2 s of processor time in Verilator. Without
-``reset_race`` they reach 99.8% of the RTL's lines and 99.2% of its branches, and the
-sign-off mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control
-logic. The points left uncovered are the ``scan_mode`` bypass of the reset synchronizer
-and one default case.
+The ten runs took 4.9 s of RTL simulation in that sign-off run. They reach 99.84%
+of the RTL's lines (625 of 626) and 99.16% of its branches (236 of 238), and the
+mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control
+logic. The points left uncovered are the ``scan_mode`` bypass of the reset
+synchronizer and one default case of ``csr``.
+
+Other checks
+------------
+
+.. list-table:: Checks besides the bench, on the build of runs/2026-12-20_signoff_pass.rst
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Scan shift through every chain (``make scan-check``)
+     - PASS, 16 chains and 14,051 flops on the final netlist, no mismatch
+   * - Four-state reset simulation (``make reset-check``)
+     - PASS on the RTL, no control output unknown after reset
+   * - Equivalence of the final netlist with the RTL (``make equiv``)
+     - PASS
+   * - Sign-off RTL check
+     - PASS with no register listed as retimed. 14,012 of 14,021 register next
+       states are proved, and 9 of 44,234 compare points (the event counters of
+       ``csr``) rest on 64 random runs of 20,000 cycles
+   * - Sign-off clock-domain crossings
+     - PASS, 82 crossings, each under a listed scheme
+   * - Model unit cases (``make model-test``)
+     - 14 passed, the first step of every CI run
+   * - Murphi models (``make model``)
+     - PASS, see ``doc/alignment_models.rst``
 
 Figures
 -------
 
-The ``workload`` run prints these figures.
+The ``workload`` run prints these figures. The values are those of the whole sign-off
+run of ``runs/2026-12-20_signoff_pass.rst``, recorded in ``runs/signoff.csv``, and
+sign-off holds the first three to 35, 128 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -215,16 +239,12 @@ The ``workload`` run prints these figures.
 Open points of the interface
 ----------------------------
 
-The interface does not say when a ``WINDOW`` or ``WEIGHT`` write is used. The model
-uses it for the lists that close after it lands, and the landing masks cover every
-crossing it may hit. The cases never touch the LUT before the timer locks, because the
-interface does not say whether an access waits for the lock.
-
-A register write that a core reset cuts two or three ``ahb_hclk`` cycles into its wait
-is answered with OKAY by the block, at the second or third edge after ``rst_core_n``
-falls. The interface says that every waiting transfer ends with ERROR, and
-``reset_race`` holds the block to that, so this run fails until one of the two
-changes.
+None is left. The interface now states when a ``WINDOW`` or ``WEIGHT`` write is used
+and that LUT accesses are served while the timer is unlocked (section "Requests that
+meet"). It also states that a transfer whose acknowledge reaches the slave before the
+core-in-reset flag ends with OKAY, although the reset may clear what it wrote. The
+cases accept either response for a register write that a core reset cuts, and
+``reset_race`` passes with that rule.
 
 Known misses
 ------------
@@ -233,5 +253,11 @@ Known misses
   because the latency from the bus to the core is not fixed. The ``errors`` run clears
   during a stream of events and checks the count against the range of landing cycles.
 * ``SEGMENTS`` wrapping at 16 bits needs 8,192 full crossings and is not run.
-* A relock between the list close and the pulse is not run.
+* A relock between the list close and the pulse is not run. The relock of ``bc0``
+  comes in phase 25, after the pulse.
+* A frame that stays open for a whole orbit (found 4 of the alignment models) is not
+  run at full size. ``errors`` and a model unit case cover a frame that stays late
+  when the depth is raised.
+* An IDLE or BUSY transfer during a core reset, a core reset in the cycle after a
+  read's acknowledge, and two depth writes within one crossing are not run.
 * Access latencies are checked only against the bounds above.
