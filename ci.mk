@@ -37,7 +37,7 @@ vt-check: $(BUILD)/6_final.odb
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS := gds views full-signoff floorplan-check flow-gate equiv scan-check reset-check vt-check
+SIGNOFF_STEPS := gds views lef-check full-signoff floorplan-check flow-gate equiv scan-check reset-check vt-check
 
 .PHONY: full-signoff
 signoff:
@@ -85,3 +85,45 @@ eco-case: $(BUILD)/5_route.odb tests/cases/eco_damage.tcl flow/eco.tcl
 	$(ECO_CASE_RUN) -log $(ECO_CASE)/damage.log tests/cases/eco_damage.tcl > /dev/null
 	$(ECO_CASE_RUN) -log $(ECO_CASE)/eco.log flow/eco.tcl > /dev/null
 	grep -E '^(damage|eco):' $(ECO_CASE)/damage.log $(ECO_CASE)/eco.log
+
+# The hand-off abstract: its pins against the final DEF, then the two layout
+# checks of tools/flow.mk
+.PHONY: lef-check lef-pins
+lef-pins: $(ABSTRACT) $(BUILD)/6_final.odb checks/abstract_pins.py
+	$(PYTHON) checks/abstract_pins.py --lef $(ABSTRACT) --def $(BUILD)/6_final.def
+
+lef-check: lef-pins lef-layout lef-notch
+
+# Faulty inputs that lef-check must reject, outside CI: the whole-box abstract
+# of the old flow, a moved pin, slots three spacings wide, which
+# uncover wires of the block, and a stand-in that reaches into the L
+LEF_CASES = $(BUILD)/lef_cases
+LEF_BAD_CASES = box:$(LEF_CASES)/box.lef:$(RECEIVER) \
+	moved_pin:$(LEF_CASES)/moved_pin.lef:$(RECEIVER) \
+	wide_slots:$(LEF_CASES)/wide_slots.lef:$(RECEIVER) \
+	oversize_receiver:$(ABSTRACT):$(LEF_CASES)/oversize_receiver.lef
+
+.PHONY: lef-cases lef-check-bad
+lef-cases: $(VIEWS)/$(DESIGN).lef
+	mkdir -p $(LEF_CASES)
+	$(PYTHON) tests/cases/bad_abstracts.py --abstract $(VIEWS)/$(DESIGN).lef --out $(LEF_CASES)
+	$(PYTHON) flow/abstract_lef.py --box $(BUILD)/views_abstract_box.lef --tech $(PLATFORM)/asap7_tech_7m.lef \
+		--slot-spacing 0.072 --output $(LEF_CASES)/wide_slots.lef
+	$(PYTHON) tests/cases/link_receiver.py --gap -1.08 --output $(LEF_CASES)/oversize_receiver.lef
+
+# The inner make takes the final layout as up to date, which lef-cases has made
+# it, so that it never walks the stages again.
+lef-check-bad: lef-cases
+	@status=0; for entry in $(LEF_BAD_CASES); do \
+		set -- $$(echo $$entry | tr : ' '); \
+		echo "=== $$1"; \
+		if $(MAKE) -k --no-print-directory -o $(BUILD)/6_final.odb lef-check \
+				ABSTRACT=$$2 RECEIVER=$$3 LEF_CHECK=$(LEF_CASES)/$$1 > $(LEF_CASES)/$$1.log 2>&1; then \
+			echo "$$1: accepted by lef-check"; status=1; \
+		elif ! grep -q '^FAIL' $(LEF_CASES)/$$1.log; then \
+			echo "$$1: lef-check stopped without a verdict"; tail -5 $(LEF_CASES)/$$1.log; status=1; \
+		fi; \
+		grep -E '^(PASS|FAIL)' $(LEF_CASES)/$$1.log; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS lef-check rejects every faulty case" || echo "FAIL lef-check-bad"; \
+	exit $$status

@@ -128,3 +128,68 @@ Views
 
 ``make views`` builds the hand-off views from the routed layout: GDS, LEF, Liberty for
 the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.
+
+Abstract
+~~~~~~~~
+
+The LEF abstract (``views/mpu.lef``) keeps the bounding box as its size, 223.56 x
+174.96 um, and draws the L through its obstructions. Every layer that the block
+uses (the four Vt implants and M1 to M7) is obstructed over the L, and the notch
+carries no shape at all, so the receiver's cells and wires can use it on every
+layer. The pins are those of the final layout, exactly as placed, with VDD and VSS
+on their M7 straps.
+
+A chip router reaches a signal pin through a slot in the obstruction of the pin's
+layer. The slot is the pin grown by the layer's spacing (0.024 um on M4 and M5) on
+every side and carried out to the outline, so a link pin, which stands 0.144 um
+inside the notch edge, gets a slot 0.072 um wide and 0.36 um deep. On M4 and M5
+the obstruction has a design-rule width of 0.024 um. Without it the router takes
+the obstruction as wide metal and keeps 0.072 um from it, and no wire fits in the
+slot. We do not widen the slots instead, because the block has wires of its own
+on the tracks beside some pins. Slots with 0.072 um beside each pin would uncover
+123 of their shapes. Supply pins get no slot, because the bumps reach them from
+the pad layer above M7. Cut layers are not obstructed, because the metal on both
+sides of every via is.
+
+The L is given as rectangles: two on each layer without pins, and 1,790 on M4
+and 273 on M5 around the slots. The OVERLAP layer cannot state it, because the
+kit's technology LEF has none. OpenROAD reads an OVERLAP shape in a macro as an
+undefined layer and then drops every obstruction of the macro. Placement checks
+(``check_placement``) still see the macro as its bounding box and report any
+block in the notch as an overlap, so the chip should judge the notch by routing
+checks, not by those.
+
+``make lef-check`` checks the abstract three ways, and ``make lef-check-bad``
+shows that it rejects faulty copies. ``make signoff`` runs the first, and CI runs
+neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``checks/abstract_pins.py``
+     - Every pin of ``6_final.def`` is in the abstract on the same layer and
+       shape, and no shape of the abstract reaches into the notch.
+   * - ``checks/abstract_layout.tcl``
+     - Every wire, via, cell and SRAM shape of the routed layout within 1 um of
+       the outline is covered by an obstruction, or lies in the slot of a pin of
+       its own net, and no layer is open deeper inside.
+   * - ``checks/abstract_notch.tcl``
+     - A stand-in receiver (``tests/cases/link_receiver.lef``, the notch less
+       1.08 um on its inner edges, 289 link pins) placed in the notch touches no
+       shape of the abstract, and the router connects its pins to the block's
+       link pins with no violation and no open.
+
+The stand-in spreads its pins evenly along its own edges, so most wires must jog
+between its pins and ours. That routes cleanly with a gap of 1.08 um or 0.54 um,
+but not with the stand-in abutting the notch (54 violations), where only the
+0.144 um in front of our pins is left. A receiver that abuts the block should
+therefore face each of our link pins on the same track. We have not tried such a
+receiver.
+
+The detailed router of OpenROAD 26Q2 finds no access point in slots this narrow
+(DRT-0073). With 0.048 um beside each pin it routes them, but such slots would
+uncover 116 shapes of the block's wires. A chip that routes with it needs the
+abstract rebuilt with ``flow/abstract_lef.py --slot-spacing`` and its own check
+of those wires.

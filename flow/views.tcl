@@ -17,7 +17,9 @@ source $rc_tcl
 
 switch -- $view {
     abstract {
-        write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+        # Each occupied layer comes out blocked over the whole die, notch and
+        # all. flow/abstract_lef.py redraws that over the L with pin slots.
+        write_abstract_lef -bloat_occupied_layers $results_dir/views_abstract_box.lef
         write_verilog -remove_cells $filler_cells $views_dir/$design.v
         extract_parasitics -ext_model_file $rcx_rules
         write_spef $views_dir/$design.spef

@@ -139,3 +139,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass
      - 85,191
      - 12,635
+   * - Abstract LEF over the L, with pin slots (`record <2026-12-20_views_lef.rst>`__)
+     - 8dae788 (layout)
+     - views and ``make lef-check``
+     - layout unchanged
+     -
+     -
+     -
+     - 0 on the link nets beside a stand-in receiver
+     - 85,191
+     -

@@ -85,6 +85,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make lef-check`, `make lef-check-bad` | the LEF abstract against the final layout and beside a stand-in receiver in the notch, and the same checks on faulty copies, which must fail (doc/integration.rst) |
 | `make signoff` | the whole flow from a clean checkout and the full sign-off run with the project's own checks |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
 | `make eco-case` | the ECO stage on a routed copy with setup, hold and slew faults put in (outside CI) |
