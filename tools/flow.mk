@@ -100,10 +100,13 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl
+# The abstract's obstructions are redrawn over the L, with a slot at each pin
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl flow/abstract_lef.py flow/floorplan.cfg
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=abstract $(LAYOUT_RUN) -log $(LOGS)/views_abstract.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_abstract.log; exit 1)
+	$(PYTHON) flow/abstract_lef.py --box $(BUILD)/views_abstract_box.lef \
+		--tech $(PLATFORM)/asap7_tech_7m.lef --output $@
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc
 	mkdir -p $(LOGS) $(VIEWS)
@@ -114,6 +117,28 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl 
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+# The abstract against the routed layout, and read back beside a stand-in
+# receiver in the notch. make lef-check runs both after the pin check.
+ABSTRACT ?= $(VIEWS)/$(DESIGN).lef
+RECEIVER ?= tests/cases/link_receiver.lef
+LEF_CHECK ?= $(BUILD)/lef_check
+
+.PHONY: lef-layout lef-notch
+lef-layout: $(ABSTRACT) $(BUILD)/6_final.odb checks/abstract_layout.tcl
+	mkdir -p $(LEF_CHECK)
+	rm -f $(LEF_CHECK)/layout.log
+	ABSTRACT=$(ABSTRACT) $(LAYOUT_RUN) -log $(LEF_CHECK)/layout.log checks/abstract_layout.tcl > /dev/null; \
+		status=$$?; grep -E '^(layout:|PASS|FAIL|Error)' $(LEF_CHECK)/layout.log; \
+		[ $$status -eq 0 ] && grep -q '^PASS' $(LEF_CHECK)/layout.log
+
+lef-notch: $(ABSTRACT) $(RECEIVER) checks/abstract_notch.tcl tools/check_hooks.tcl
+	mkdir -p $(LEF_CHECK)
+	rm -f $(LEF_CHECK)/notch.log $(LEF_CHECK)/route_drc.rpt $(LEF_CHECK)/check_placement.rpt
+	ABSTRACT=$(ABSTRACT) RECEIVER=$(RECEIVER) CHECK_DIR=$(LEF_CHECK) \
+		$(LAYOUT_RUN) -log $(LEF_CHECK)/notch.log checks/abstract_notch.tcl > /dev/null; \
+		status=$$?; grep -E '^(notch:|PASS|FAIL|Error)' $(LEF_CHECK)/notch.log; \
+		[ $$status -eq 0 ] && grep -q '^PASS' $(LEF_CHECK)/notch.log
 
 # The README's picture is a small copy of the final one
 IMAGE ?= magick
