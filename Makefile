@@ -5,6 +5,12 @@ DESIGN := mpu
 BUILD := build/$(DESIGN)
 PLATFORM := build/platform/asap7_7m
 
+# The GDS held to the outline and the seven-metal stack. Both checks run, and
+# either can fail the call.
+GDS_CHECKS = checks/gds_layers.py checks/gds_outline.py
+check_gds = ( $(STREAM_PYTHON) checks/gds_layers.py --top $(DESIGN) $(1); layers=$$?; \
+	$(STREAM_PYTHON) checks/gds_outline.py --top $(DESIGN) $(addprefix --sram ,$(SRAMS)) $(1) && exit $$layers )
+
 include tools/flow.mk
 include ci.mk
 
@@ -25,3 +31,37 @@ pictures: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png $(BUILD)/6_final.png doc
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb
 	$(PYTHON) checks/floorplan_check.py --def $(BUILD)/3_place.def --netlist $(BUILD)/1_synth.v --platform $(PLATFORM)
+
+CHECKED_GDS ?= $(BUILD)/6_final.gds
+
+.PHONY: gds-check
+gds-check: $(CHECKED_GDS)
+	@$(call check_gds,$(CHECKED_GDS))
+
+# Copies of the final GDS with one fault each, made by
+# tests/cases/gds_damage.py. Each must fail the GDS checks with its own
+# message, and the final GDS must pass them first. Outside CI.
+GDS_CASE := $(BUILD)/gds_case
+GDS_FAULTS := notch m8 outside empty_cell no_top unreadable
+
+.PHONY: gds-case
+gds-case: $(BUILD)/6_final.gds tests/cases/gds_damage.py $(GDS_CHECKS) flow/floorplan.cfg
+	@$(call check_gds,$(BUILD)/6_final.gds)
+	@$(STREAM_PYTHON) tests/cases/gds_damage.py --top $(DESIGN) $(addprefix --sram ,$(SRAMS)) $(BUILD)/6_final.gds $(GDS_CASE)
+	@for fault in $(GDS_FAULTS); do \
+		case $$fault in \
+			notch) expected="in the notch" ;; \
+			m8) expected="above M7" ;; \
+			outside) expected="outside the die" ;; \
+			empty_cell) expected="is not an SRAM" ;; \
+			no_top) expected="has no cell" ;; \
+			unreadable) expected="cannot be read" ;; \
+		esac; \
+		if $(call check_gds,$(GDS_CASE)/$$fault.gds) > $(GDS_CASE)/$$fault.log 2>&1; then \
+			echo "gds-case: $$fault.gds passes the checks"; exit 1; \
+		fi; \
+		grep -q "FAIL.*$$expected" $(GDS_CASE)/$$fault.log \
+			|| { echo "gds-case: $$fault.gds fails, but not with \"$$expected\""; cat $(GDS_CASE)/$$fault.log; exit 1; }; \
+		grep FAIL $(GDS_CASE)/$$fault.log; \
+	done
+	@echo "gds-case: all $(words $(GDS_FAULTS)) damaged copies fail"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails when a GDS holds any shape on a metal or via layer above M7."""
 
+import argparse
 import os
 import re
 import sys
@@ -34,10 +35,11 @@ def removed_layers():
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: gds_layers.py FILE.gds")
-        sys.exit(2)
-    path = sys.argv[1]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("gds")
+    parser.add_argument("--top", required=True, help="the design's top cell")
+    args = parser.parse_args()
+    path = args.gds
     numbers = removed_layers()
 
     layout = db.Layout()
@@ -45,9 +47,9 @@ def main():
         layout.read(path)
     except Exception as error:
         fail(f"{path} cannot be read: {error}")
+    if not layout.has_cell(args.top):
+        fail(f"{path} has no cell {args.top}")
     tops = layout.top_cells()
-    if not tops:
-        fail(f"{path} holds no cell")
 
     # Every datatype of those layer numbers counts, so blockage and pin purposes do too.
     found = []
@@ -69,7 +71,7 @@ def main():
     names = ", ".join(sorted({entry.split()[0].split(".")[0] for entries in numbers.values() for entry in entries}))
     if found:
         fail(f"{path} has shapes above M{TOP_METAL}: " + "; ".join(found))
-    print(f"gds_layers: PASS {path} has no shape on {names} (GDS layers {', '.join(map(str, sorted(numbers)))}), top cell {tops[0].name}")
+    print(f"gds_layers: PASS {path} has no shape on {names} (GDS layers {', '.join(map(str, sorted(numbers)))}), top cell {args.top}")
 
 
 if __name__ == "__main__":

@@ -193,3 +193,26 @@ The detailed router of OpenROAD 26Q2 finds no access point in slots this narrow
 uncover 116 shapes of the block's wires. A chip that routes with it needs the
 abstract rebuilt with ``flow/abstract_lef.py --slot-spacing`` and its own check
 of those wires.
+
+GDS
+~~~
+
+The GDS holds the block's own layout with the kit's standard cells merged in. Its
+die area on DIEAREA (235/0) is the L-shaped outline, and nothing on any layer
+lies in the notch or above M7. The SRAM cells (``fakeram7_128x64``, 16 placed,
+and ``fakeram7_256x32``, 4 placed) are empty, because the kit has only LEF
+abstracts for them, so the chip's own SRAM layout must be merged in by cell
+name. Drawn from the kit's LEF, their pins break the kit's M4 rules for
+horizontal width and spacing (M4.W.5 and M4.S.2).
+
+``make gds-check`` holds a GDS to these rules and fails on any shape in the notch
+or beyond the die, on any layer and datatype, on a shape above M7, and on an empty
+cell other than the two SRAMs. A shape that only touches the notch's edge, as the
+link pins do, passes. ``make gds-case`` shows each of those failures on damaged
+copies of the final GDS. On the final GDS the outline check prints:
+
+.. code-block:: text
+
+   gds_outline: PASS build/mpu/6_final.gds, top cell mpu: no shape in the notch
+   (149.04,87.48;223.56,174.96) um or outside the die on 38 layers; 192 cells,
+   empty: fakeram7_128x64 (16 placed), fakeram7_256x32 (4 placed); SRAMs drawn: none

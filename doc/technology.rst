@@ -105,27 +105,22 @@ In the whole sign-off run of ``runs/2026-12-20_signoff_pass.rst`` the routing ch
 finds no net above M7, signal or supply, and the extraction of that run annotates
 every loaded net at SS, TT and FF.
 
-``checks/gds_layers.py`` holds the final GDS to the seven-metal stack, and
-``make gds`` runs it on every GDS it merges. It takes the GDS numbers of the metals
-above M7 and their vias from the kit's own layer map at run time, and fails when
-any shape of any datatype lies on one of those layers, or when the file cannot be
-read:
-
-.. code-block:: sh
-
-   $PYTHON_EXE checks/gds_layers.py build/mpu/6_final.gds
-
-On a test GDS with one box on M7 and one on M8 it prints the line below and
-exits with 1. That test GDS is made by hand and is not kept in ``tests/cases/``.
-
-.. code-block:: text
-
-   gds_layers: FAIL tiny_m8.gds has shapes above M7: 1 on 80/0 (M8 80/0,
-   M8.LABEL 80/2, M8.PIN 80/251) in tiny, first at 2,1.272 um
-
-On the GDS of the signed-off layout it passes:
+``checks/gds_layers.py`` holds the final GDS to the seven-metal stack. It
+takes the GDS numbers of the metals above M7 and their vias from the kit's own
+layer map at run time, and fails when any shape of any datatype lies on one of
+those layers, when the file cannot be read, or when it has no top cell of the
+given name. ``make gds-check`` runs it together with the outline check
+(Integration notes, section Views). On the final GDS it prints:
 
 .. code-block:: text
 
    gds_layers: PASS build/mpu/6_final.gds has no shape on M8, M9, V7, V8, V9
    (GDS layers 75, 80, 85, 90, 95), top cell mpu
+
+``make gds-case`` puts a 1 um box on M8 into a copy of the final GDS, among
+other faults, and the check then exits with 1:
+
+.. code-block:: text
+
+   gds_layers: FAIL build/mpu/gds_case/m8.gds has shapes above M7: 1 on 80/0
+   (M8 80/0, M8.LABEL 80/2, M8.PIN 80/251) in mpu, first at 50.5,50.5 um

@@ -149,3 +149,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 on the link nets beside a stand-in receiver
      - 85,191
      -
+   * - GDS view with the SRAM abstracts drawn, notch cleared (`record <2026-12-20_views_gds.rst>`__)
+     - 8dae788 (layout)
+     - sign-off drc and lvs
+     - unchanged
+     -
+     - unchanged
+     -
+     - 308 DRC markers in SRAM cells (M4.S.2, M4.W.5); LVS passes
+     - 85,191
+     - 12,635
