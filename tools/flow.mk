@@ -1,5 +1,6 @@
 # Tools of the mpu flow and the commands that run each stage.
-# Included by the top-level Makefile, which sets DESIGN, BUILD and PLATFORM.
+# Included by the top-level Makefile, which sets DESIGN, BUILD and PLATFORM,
+# and the checks of the GDS.
 
 SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
@@ -79,17 +80,18 @@ $(BUILD)/6_final.odb: $(INPUTS)/6_final.sum
 		|| (tail -20 $(LOGS)/6_final.log; exit 1)
 
 # The GDS is merged by KLayout's Python module, since the layout tool writes
-# none of its own here. The SRAMs have no layout in the kit and stay empty cells.
+# none of its own here. The kit has only LEF abstracts for the SRAMs, and
+# flow/gds.py says why they stay empty cells.
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BLACK_BOXES = fakeram7_128x64 fakeram7_256x32
+SRAMS = fakeram7_128x64 fakeram7_256x32
+SRAM_VIEW = empty
 
-$(INPUTS)/6_final_gds.sum: $(BUILD)/6_final.odb flow/gds.py checks/gds_layers.py
+$(INPUTS)/6_final_gds.sum: $(BUILD)/6_final.odb flow/gds.py flow/floorplan.cfg $(GDS_CHECKS)
 $(BUILD)/6_final.gds: $(INPUTS)/6_final_gds.sum
 	$(STREAM_PYTHON) flow/gds.py --platform $(PLATFORM) --def $(BUILD)/6_final.def --top $(DESIGN) \
-		$(addprefix --black-box ,$(BLACK_BOXES)) --out $@.part > $(LOGS)/6_gds.log 2>&1 \
+		$(addprefix --sram ,$(SRAMS)) --sram-view $(SRAM_VIEW) --out $@.part > $(LOGS)/6_gds.log 2>&1 \
 		|| (tail -20 $(LOGS)/6_gds.log; rm -f $@.part; exit 1)
-	$(STREAM_PYTHON) checks/gds_layers.py $@.part >> $(LOGS)/6_gds.log 2>&1 \
-		|| (tail -5 $(LOGS)/6_gds.log; exit 1)
+	$(call check_gds,$@.part) >> $(LOGS)/6_gds.log 2>&1 || (tail -5 $(LOGS)/6_gds.log; exit 1)
 	mv $@.part $@
 
 # Hand-off views, one session each: the abstract, the constraints of each mode
