@@ -71,21 +71,25 @@ driven from the net one level above the nearest leaf buffer of the ungated tree.
 The SRAM is thus clocked one stage before the registers around it. Links 1 and 3
 and the LUT of station 0 hang on a branch that is earlier still.
 
-.. list-table:: SRAM clock arrival before the mean register arrival, no derates
+.. list-table:: Clock arrival at the 20 SRAM clock pins and the registers, ps, estimate
    :header-rows: 1
 
    * - Corner
-     - Mean register arrival
-     - 14 link SRAMs (all but links 1 and 3)
-     - All 20 SRAMs
+     - Registers, mean
+     - SRAMs, mean
+     - SRAMs, earliest and latest
    * - SS
-     - 265.7 ps
-     - 22 to 29 ps early
-     - 19 to 49 ps early
+     - 260.7
+     - 231.9
+     - 212.0 and 241.1
+   * - TT
+     - 198.1
+     - 177.1
+     - 161.9 and 183.6
    * - FF
-     - 165.9 ps
-     - 10 to 18 ps early
-     - 10 to 29 ps early
+     - 162.6
+     - 145.9
+     - 133.7 and 151.7
 
 This early clock is deliberate. An SRAM input needs 50 ps of hold at every corner,
 and a write path from a register of the align buffer to the SRAM pins is short,
@@ -95,9 +99,10 @@ setup slack at SS on any path into them (406 ps on the LUT reads), so the read
 paths can give up the time. The worst hold slack on an SRAM input is 12.0 ps at
 FF. These SRAM figures are estimates, since the SRAM views are typical only.
 
-The table was measured for this document with OpenROAD on the sign-off run's
-database and extracted parasitics, without derates, so its mean differs a little
-from the sign-off figure below.
+The table comes from ``flow/clock_latency.tcl`` on the hand-off netlist and SPEF,
+each arrival taken midway between its early and late value
+(``runs/2026-12-20_handoff_figures.rst``). Its register means are within 0.8 ps of
+sign-off's below.
 
 The fabric tree
 ---------------

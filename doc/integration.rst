@@ -3,85 +3,426 @@ Integration notes
 
 The mpu block is delivered as a hard macro for the muon sector processor, one per
 30-degree endcap sector. Its ports and registers are specified in ``interface.rst``.
-This note lists what the chip around it must provide.
+These notes give what the chip around it must provide, and what the chip gets at the
+block's edge.
 
-Placement and pins
-------------------
+The figures come from the signed-off layout, built from commit 8dae788. Unless a table
+names another source, a figure is from the whole sign-off run of
+``runs/2026-12-20_signoff_pass.rst``. The rest were taken from the hand-off views that
+``make views`` builds from that same layout, with two scripts of ours.
+``flow/integration_tables.py`` prints the pin, strap, chain, power and port slack
+tables, and ``flow/clock_latency.tcl`` times the hand-off netlist and SPEF at one
+corner per session. The SRAMs have typical-only timing views and estimated powers, so
+every figure that rests on them is an estimate and is marked as one. That covers the
+SRAM clock arrival, the power and the static drop.
 
-The block is L-shaped. The link receiver sits in the notch at the top right, which is
-one third of the bounding box's width and half of its height, and it abuts the block
-there. The notch is a placement and routing blockage on every layer of the block, so
-the receiver owns all of it.
+Outline and notch
+-----------------
+
+The die is the 223.56 x 174.96 um bounding box of the L, with its origin at the lower
+left corner. The notch is cut from the top right corner and spans x = 149.04 to
+223.56 um and y = 87.48 to 174.96 um. The link receiver sits in the notch and abuts
+the block along the notch's two inner edges.
+
+The receiver may place cells and route on every layer inside the notch. The block
+has nothing there. In the final DEF no component origin and none of the 2.9 million
+wire and via points lies in the notch, and the grid script stops if a supply shape
+enters it.
+
+Nothing of the chip may route over the L. M7 is the top metal of the stack, and the
+block uses every layer from M1 to M7 across the whole L. On M7 it has its supply
+straps, two of 0.544 um in every 2.688 um (40% of the layer), and 45.4 mm of signal
+wire. The chip's wires therefore go around the L or end on its pins, and its bump
+pads sit on the chip's pad layer above M7 (see `Bumps`_).
+
+The hand-off abstract matches. It keeps the bounding box as the macro's size and
+puts the obstructions of M1 to M7 and of the Vt layers over the L only, so the notch
+is free for the receiver (`Abstract`_).
+
+The link pins stand 0.144 um back from the notch edges, so that the block's router
+could reach them without touching the notch obstruction. The M4 pins on the upright
+edge end at x = 148.896 um and the M5 pins on the horizontal edge at y = 87.336 um.
+The receiver's wires must reach that far into the L on the pin's own layer and track.
+The abstract leaves a slot open in front of each pin for that (`Abstract`_).
+
+Pins
+----
+
+Every signal pin is a minimum-width stub 0.192 um long, on M4 on the upright edges
+and on M5 on the horizontal ones, centred on a track. No pin uses M6 or M7. The
+coordinates below are pin centres in um from the block's origin. Within a lane, each
+bus runs from its top bit down.
+
+.. list-table:: Upright notch edge, x = 148.800, M4, from the top down
+   :header-rows: 1
+
+   * - Lane
+     - Pins in order
+     - First pin, y
+     - Last pin, y
+   * - 0
+     - ``link_data[15:0]``, ``link_valid[0]``, ``link_sof[0]``
+     - 173.676
+     - 163.596
+   * - 1
+     - ``link_data[31:16]``, ``link_valid[1]``, ``link_sof[1]``
+     - 162.972
+     - 152.892
+   * - 2
+     - ``link_data[47:32]``, ``link_valid[2]``, ``link_sof[2]``
+     - 152.268
+     - 142.188
+   * - 3
+     - ``link_data[63:48]``, ``link_valid[3]``, ``link_sof[3]``
+     - 141.612
+     - 131.532
+   * - 4
+     - ``link_data[79:64]``, ``link_valid[4]``, ``link_sof[4]``
+     - 130.908
+     - 120.828
+   * - 5
+     - ``link_data[95:80]``, ``link_valid[5]``, ``link_sof[5]``
+     - 120.252
+     - 110.172
+   * - 6
+     - ``link_data[111:96]``, ``link_valid[6]``, ``link_sof[6]``
+     - 109.548
+     - 99.468
+   * - 7
+     - ``link_data[127:112]``, ``link_valid[7]``, ``link_sof[7]``
+     - 98.844
+     - 88.764
+   * -
+     - ``link_bc0``
+     - 87.996
+     -
+
+.. list-table:: Horizontal notch edge, y = 87.240, M5, from the inner corner to the right
+   :header-rows: 1
+
+   * - Lane
+     - Pins in order
+     - First pin, x
+     - Last pin, x
+   * - 8
+     - ``link_data[143:128]``, ``link_valid[8]``, ``link_sof[8]``
+     - 150.348
+     - 158.796
+   * - 9
+     - ``link_data[159:144]``, ``link_valid[9]``, ``link_sof[9]``
+     - 159.420
+     - 167.868
+   * - 10
+     - ``link_data[175:160]``, ``link_valid[10]``, ``link_sof[10]``
+     - 168.492
+     - 176.940
+   * - 11
+     - ``link_data[191:176]``, ``link_valid[11]``, ``link_sof[11]``
+     - 177.516
+     - 186.012
+   * - 12
+     - ``link_data[207:192]``, ``link_valid[12]``, ``link_sof[12]``
+     - 186.588
+     - 195.084
+   * - 13
+     - ``link_data[223:208]``, ``link_valid[13]``, ``link_sof[13]``
+     - 195.660
+     - 204.108
+   * - 14
+     - ``link_data[239:224]``, ``link_valid[14]``, ``link_sof[14]``
+     - 204.732
+     - 213.180
+   * - 15
+     - ``link_data[255:240]``, ``link_valid[15]``, ``link_sof[15]``
+     - 213.804
+     - 222.252
+
+.. list-table:: Left edge, x = 0.096, M4, from the top down
+   :header-rows: 1
+
+   * - Pins in order
+     - First pin, y
+     - Last pin, y
+   * - ``prim_valid``
+     - 172.956
+     -
+   * - ``prim_crossing[11:0]``
+     - 172.764
+     - 170.316
+   * - ``prim_data[767:0]``
+     - 170.124
+     - 1.980
+
+.. list-table:: Bottom edge, y = 0.096, M5, from left to right
+   :header-rows: 1
+
+   * - Pins in order
+     - First pin, x
+     - Last pin, x
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 41.772
+     - 66.924
+   * - ``ahb_hwdata[31:0]``
+     - 67.644
+     - 91.260
+   * - ``ahb_haddr[12:0]``, ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``
+     - 92.028
+     - 104.988
+   * - ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hresetn``, ``ahb_hclk``
+     - 105.756
+     - 108.780
+   * - ``clk_core``
+     - 111.804
+     -
+   * - ``rst_core_n``
+     - 113.772
+     -
+   * - ``scan_en``, ``scan_mode``
+     - 116.796
+     - 117.996
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, and so on to ``scan_out[15]``
+     - 119.196
+     - 156.780
+
+That is 145 pins on the upright notch edge, 144 on the horizontal one, 781 on the left
+edge and 125 on the bottom edge. Pins stand 0.576 to 0.768 um apart on the upright
+notch edge, 0.480 to 0.624 um on the horizontal one, 0.192 to 0.240 um on the left edge
+and 0.72 um or more on the bottom edge.
+
+Clocks
+------
+
+Each clock drives a tree of its own inside the block from its pin on the bottom edge.
+The chip delivers each clock to its pin and balances its own flops against the
+latency of the block's registers, given below.
+
+.. list-table:: Clock latency from the pin in ``func``, ps, mean over the sinks (smallest to largest)
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` registers (13,963)
+     - 259.9 (251.5 to 277.4)
+     - 198.2 (191.6 to 214.2)
+     - 163.1 (156.7 to 178.5)
+   * - ``clk_core`` SRAM clock pins (20), estimate
+     - 231.9 (212.0 to 241.1)
+     - 177.1 (161.9 to 183.6)
+     - 145.9 (133.7 to 151.7)
+   * - ``clk_core`` clock gates (12)
+     - 152.5 (117.9 to 196.3)
+     - 118.3 (92.1 to 150.1)
+     - 98.7 (77.0 to 123.6)
+   * - ``ahb_hclk`` registers (90)
+     - 69.6 (68.9 to 70.1)
+     - 52.3 (51.5 to 53.1)
+     - 42.3 (41.4 to 43.2)
+
+The register rows are from the sign-off run. The SRAM and clock gate rows were timed
+with ``flow/clock_latency.tcl`` on the hand-off netlist and SPEF, whose register means
+agree with sign-off's within 0.8 ps. A latency is taken midway between the early and
+the late arrival, which differ by the 5% derates. The SRAMs are clocked one stage
+early on purpose (``clocking.rst``), about 29 ps before the register mean at SS, 21 ps
+at TT and 17 ps at FF in the same sessions. Their arrival is an estimate only because
+the SRAM's clock pin capacitance comes from its typical view.
+
+In shift the trees are the same, and so are the latencies. The sign-off run gives
+the same register means in ``shift`` as in ``func`` at every corner, and
+``flow/clock_latency.tcl`` gives the same SRAM figures. Note that the kit's ICG model
+does not pass the rising clock edge through a clock gate when ``scan_en`` is tied
+high, because of the when condition on its CLK to GCLK arc. Timed with the kit's
+libraries as installed, the 6,952 registers behind the 12 clock gates have no clock in
+``shift``. Sign-off times ``shift`` with that condition taken out of the model, and a
+chip that times the block's netlist in shift must do the same.
+
+What the chip must provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - Notch, vertical inner edge
-     - Link lanes 0 to 7, from the top down, in the receiver's lane order
-   * - Notch, inner corner
-     - ``link_bc0``
-   * - Notch, horizontal inner edge
-     - Link lanes 8 to 15, away from the corner
-   * - Left
-     - ``prim_data``, ``prim_valid``, ``prim_crossing``
-   * - Bottom
-     - AHB-Lite, scan, ``clk_core`` (centre), ``rst_core_n``
+   * - Figure
+     - ``clk_core``
+     - ``ahb_hclk``
+   * - Period in ``func``
+     - 712.7 ps (1.403 GHz)
+     - 4 ns (250 MHz), asynchronous to ``clk_core``
+   * - Period in ``shift``
+     - 10 ns
+     - 10 ns
+   * - Duty cycle as signed off
+     - 50%
+     - 50%
+   * - Smallest pulse at the pin, SS, high and low (Liberty model)
+     - 97 ps and 111 ps
+     - 52 ps and 54 ps
+   * - Latency to balance against, SS, TT and FF
+     - 259.9, 198.2 and 163.1 ps
+     - 69.6, 52.3 and 42.3 ps
+   * - Uncertainty inside the block's budgets, setup and hold
+     - 21 ps and 8 ps
+     - 120 ps and 8 ps
+   * - Transition at the root buffer's input as signed off, SS, TT and FF
+     - 19.2, 13.6 and 10.7 ps
+     - 22.4, 15.9 and 12.5 ps
 
-Signals use M1 to M7 only. The block has no shape on M8, M9 or their vias.
+The constraints drive every input, the clocks included, with a BUFx4, which gives the
+transitions in the last row (``flow/clock_latency.tcl``). A slower edge at the pin
+delays every sink by about the same amount, so it moves the latency to balance against
+but hardly the skew inside the block. The Liberty models give the clock tree paths
+against the input transition, from 0 ps up. At SS both the earliest and the latest
+path grow by about 6 ps for each 20 ps of transition.
 
-Timing budgets
---------------
+Inside the block, the clock slew at register pins is 45.7 ps at TT (sign-off limit
+60 ps). The registers on port paths lie within 11.1 ps of the mean at SS, 9.9 ps at TT
+and 10.0 ps at FF (``clocking.rst`` allows 30 ps), and any two registers joined by a
+path are within 25.9 ps of each other.
+
+The port budgets count from the mean clock arrival at the block's registers, not from
+the clock pin. A link input delay of 250 ps means that the data must be at the block's
+pin 250 ps after the clock edge reaches the block's registers, taking that edge at
+their mean latency. The chip's own flops on these paths, the receiver's launching
+flops and the capturing flops on the primitive outputs, should therefore see the clock
+at that same latency. For example, at SS a clock edge that reaches the ``clk_core`` pin
+at time T reaches the block's registers at T + 259.9 ps. A receiver flop clocked at
+T + 259.9 ps has the whole 250 ps for its clock-to-output and wire. Clocked 30 ps
+later, it has 220 ps. Clocked earlier, it eats into the hold margin instead, of which
+the block has little on the link inputs (next table).
+
+In the chip's clock tree synthesis this means giving the block's two clock pins the
+latencies above as insertion delays, rather than taking them as ordinary sinks. The
+block's latency moves from 163 ps at FF to 260 ps at SS, and a chip tree of another
+make will not scale the same way, so the chip must balance against the block at SS
+and at FF.
+
+Port budgets and margins
+------------------------
+
+The budgets below are those of the block's constraints, and the slack is what
+sign-off found beyond them. With the budget fully used, the setup slack is how much
+later than the block's mean arrival a launching flop of the chip may be clocked on an
+input, or how much earlier a capturing flop on an output. The hold slack is the same
+in the other direction.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Budget inside the block
-     - Remark
-   * - Links
-     - 250 ps input delay
-     - The receiver abuts the block
-   * - Primitives
-     - 360 ps output delay
-     - To the distant global trigger interface, 10 fF load
-   * - AHB-Lite
-     - 1.6 ns input and output delay at 250 MHz
-     -
-   * - Scan
-     - 2.0 ns input and output delay at 100 MHz
-     - ``shift`` mode only
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Links in
+     - 250 ps input delay, BUFx4 driver
+     - 79.3 (``link_bc0``)
+     - 10.6
+   * - Primitives out
+     - 360 ps output delay, 10 fF load
+     - 88.8
+     - 48.4
+   * - AHB-Lite in, ``ahb_hresetn`` included
+     - 1.6 ns input delay at 250 MHz
+     - 1917
+     - 9.0 (``ahb_hresetn``)
+   * - AHB-Lite out
+     - 1.6 ns output delay, 5 fF load
+     - 2048
+     - 60.6
+   * - Scan in, ``shift``
+     - 2.0 ns input delay at 100 MHz
+     - 7724
+     - 7.8 (``scan_in[15]``)
+   * - Scan out, ``shift``
+     - 2.0 ns output delay, 5 fF load
+     - 7717
+     - 43.7
 
-Port delays count from the mean clock arrival at the block's registers.
+The minimum delay of every port is zero, so hold at a port assumes that the data
+changes no earlier than the mean clock arrival. Paths between ``clk_core`` and
+``ahb_hclk`` are bounded at one core period inside the block and need no balancing
+between the two trees. Paths through the SRAMs are estimates, but no path of the link,
+primitive, AHB-Lite or scan ports passes through one.
 
-Clocks and resets
------------------
+Resets
+------
 
-``clk_core`` runs at 1.403 GHz and must be 35 times the crossing clock, with
-``link_bc0`` aligned to it. ``ahb_hclk`` runs at 250 MHz and is asynchronous to it.
-Both clocks must run while their resets are asserted, because every register resets
-synchronously.
+.. list-table::
+   :header-rows: 1
 
-``rst_core_n`` may be asserted and released at any time, and must stay low for at
-least two ``clk_core`` periods. ``ahb_hresetn`` must be asserted and released
-synchronously to ``ahb_hclk``, within its 1.6 ns input budget, because the fabric
-side uses it with no synchronizer. A system that asserts it asynchronously must pass it
-through a reset synchronizer on ``ahb_hclk`` first.
+   * - Reset
+     - Inside the block
+     - Assertion and release
+     - Minimum
+   * - ``rst_core_n``
+     - Two-flop synchronizer on ``clk_core``, then synchronous reset of every core
+       register. Sets the fabric's core-in-reset flag asynchronously.
+     - At any time, asynchronous to both clocks
+     - Low for two ``clk_core`` periods, with ``clk_core`` running
+   * - ``ahb_hresetn``
+     - No synchronizer. Synchronous reset of the slave and the fabric half of the
+       bridge.
+     - Both synchronous to ``ahb_hclk``, within the 1.6 ns input budget
+     - One ``ahb_hclk`` edge, with ``ahb_hclk`` running
 
-Test
-----
+Both clocks must run while their resets are asserted, because the registers reset
+synchronously. The two flops of the core-in-reset flag are the only ones with an
+asynchronous set. A system that asserts ``ahb_hresetn`` asynchronously, as AHB-Lite
+allows, must pass it through a reset synchronizer on ``ahb_hclk`` first.
 
-``scan_mode`` and ``scan_en`` must be low in functional use. In shift mode both clocks
-run at 100 MHz. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``ahb_hclk``. The
-two flops of the core-in-reset flag have an asynchronous set and are not on a chain.
+The two resets need no order. A core reset alone keeps the LUT contents, and a fabric
+reset alone leaves the core untouched. After ``rst_core_n`` rises, the first link words
+taken are those sampled two ``clk_core`` edges after the first edge that samples it
+high. A transfer whose address phase is sampled from the fifth ``ahb_hclk`` edge after
+the rise completes normally. Earlier transfers end with ERROR, as does every transfer
+while the core is in reset, so software starts after those five edges or repeats an
+access that ended with ERROR. The exact edges are in ``interface.rst``, section
+"Resets".
 
 Power
 -----
 
-The block is fed from bumps on a 40 um array for each rail, with 16 um pads. The VSS
-array sits half a pitch off the VDD array in both directions, and the arrays stand
-at a fixed offset from the block's origin, with a VDD bump at (12, 14) um:
+The block has one supply pair, VDD and VSS, at 0.7 V typical. Both enter through
+bumps that the chip places over the block and that feed the block's M7 straps.
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the M7 straps themselves. Each net has 82 straps, 0.544 um wide,
+one every 2.688 um, with each VSS strap 1.344 um to the right of a VDD strap. The
+straps from x = 148.944 um rightwards stop at y = 87.408 um, below the notch.
+
+.. list-table:: M7 supply pins (um), from the hand-off abstract
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre of the first and last
+     - From y to y
+   * - VDD
+     - 55
+     - 2.448 to 147.600
+     - 1.071 to 173.889
+   * - VDD
+     - 27
+     - 150.288 to 220.176
+     - 1.071 to 87.408
+   * - VSS
+     - 54
+     - 3.792 to 146.256
+     - 1.071 to 173.889
+   * - VSS
+     - 28
+     - 148.944 to 221.520
+     - 1.071 to 87.408
+
+Bumps
+~~~~~
+
+Each rail has its own bump array at a 40 um pitch, with 16 um pads. The VSS array
+sits half a pitch off the VDD array in both directions, so pads of opposite rails are
+4 um apart. The arrays stand at a fixed offset from the block's origin, with a VDD
+bump at (12, 14) um.
 
 .. list-table:: Bump centres (um), from the block's origin
    :header-rows: 1
@@ -102,32 +443,230 @@ at a fixed offset from the block's origin, with a VDD bump at (12, 14) um:
      - 114 and 154
      - 32, 72, 112
 
-That is 20 VDD and 16 VSS bumps. The other array positions are left out, because
-their pads would cross the die's edge or the notch: VSS at (152, 114) and
-(152, 154) beside the notch, and the rows and columns beyond the edges. The
-block draws no pad. Each pad sits on the chip's pad layer above M7 and must land
-via arrays on every M7 strap of its own net under it, along the pad's whole
-height. The other net's straps and the signal wires on M7 pass under the pad and
-must not be touched. The block's drop figures take the pad as fed at points 2 um
-apart along each such strap, and leave the resistance of the pad's vias, like the
-chip's grid above the bumps, to the chip.
+That is 20 VDD and 16 VSS bumps. The other array positions are left out, because their
+pads would cross the die's edge or the notch (VSS at (152, 114) and (152, 154) beside
+the notch, and the rows and columns beyond the edges).
+
+The block draws no pad. Each pad sits on the chip's pad layer above M7 and must land
+via arrays on every M7 strap of its own net under it, along the pad's whole height.
+That is six straps under each pad, five under the two VSS pads at x = 192. The other
+net's straps and the signal wires on M7 pass under the pad and must not be touched. The
+block's drop figures take each such strap as fed at points 2 um apart along the pad
+(960 points for VDD, 752 for VSS), and they leave the resistance of the pad's vias, like
+the chip's grid above the bumps, to the chip.
 
 The array must stand at this offset. A shift of 2 um in both directions moves the
-worst drop by the amounts in ``power.rst``, and a shift of 4 um or more to the
-right takes the VDD column at x = 212 off the die, which leaves VDD over its limit
-near link 14.
+worst drop by the amounts in ``power.rst``, and a shift of 4 um or more to the right
+takes the VDD column at x = 212 off the die, which leaves VDD over its limit near
+link 14.
 
-The pitch was 50 um in the plan. It is 40 um because the SRAMs' power, as sign-off
-counts it, leaves the drop over the limit on a 50 um array with any grid that meets
-it with a 20% margin on the SRAM estimates and still routes (``power.rst``). The
-plan gives the whole static IR-drop limit of 3% per rail to this level, so the
-chip's own grid down to the bumps, and the pads, are outside that figure.
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes the power at TT in ``func`` from the activity of the bench's
+sustained workload (6,464 ns), with extracted wires. The SRAMs count their Liberty
+power plus the specification's estimates of 3 mW for each fakeram7_128x64 and 2 mW for
+each fakeram7_256x32, so the SRAM rows and the total are estimates. The activity comes
+from a simulation without cell delays, which leaves glitch power out.
+
+.. list-table:: Power by unit at the workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Power
+   * - Alignment buffer SRAMs, 16 fakeram7_128x64, estimate
+     - 16
+     - 110.7 (62.7 from Liberty, 48.0 estimated)
+   * - Lookup SRAMs, 4 fakeram7_256x32, estimate
+     - 4
+     - 23.6 (15.6 from Liberty, 8.0 estimated)
+   * - Link unpackers (``links[*].unpacker``)
+     - 9,193
+     - 3.74
+   * - Alignment buffer logic (``links[*].buffer``)
+     - 11,613
+     - 5.21
+   * - Timer (``timer``)
+     - 478
+     - 0.23
+   * - Station converters (``stations[*].converter``)
+     - 6,200
+     - 3.83
+   * - Ghost cancel (``cancel``)
+     - 33,433
+     - 0.50
+   * - Rank sorter (``sorter``)
+     - 8,962
+     - 0.10
+   * - Registers, bridge, slave and reset synchronizers
+     - 3,063
+     - 1.03
+   * - Clock trees, with the 20 SRAM clock buffers
+     - 629
+     - 6.25
+   * - Repair, hold and port buffers and the ``scan_en`` tree at the top level
+     - 11,600
+     - 0.53
+   * - Total, estimate
+     - 85,191
+     - 155.8
+
+The SRAMs take 134.4 mW and the logic 21.4 mW. The clock gates are counted with the
+cancel and sorter units that own them. Fillers, taps and row end cells (395,273) draw
+nothing. At 0.7 V the 155.8 mW are 222.5 mA on each rail, 11.1 mA per VDD bump and
+13.9 mA per VSS bump on average. How the current divides between the bumps was not
+measured.
+
+Static drop
+~~~~~~~~~~~
+
+The plan gives this level the whole static drop limit of 3% on each rail, 21 mV of
+the 0.7 V supply at TT. As stated, the limit therefore leaves no share for the chip's
+own grid, bumps and pad vias, which come on top of the block's figures.
+
+.. list-table:: Static drop at the workload power, estimate
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Average drop
+     - Left of 21 mV
+   * - VDD
+     - 15.0 mV (2.15%)
+     - SRAM of link 1, at (111.96, 163.08)
+     - 1.30 mV
+     - 6.0 mV
+   * - VSS
+     - 14.2 mV (2.02%)
+     - SRAM clock buffer of link 2, at (138.73, 151.74)
+     - 1.68 mV
+     - 6.8 mV
+
+Both rest on the estimated SRAM powers. With 20% more SRAM power the grid plan gives
+19.2 mV on VDD (``power.rst``, on the layout of the first sign-off run), and sign-off
+has not been run at that power.
+
+Test
+----
+
+Full scan has 16 chains. Every stage inverts, because the scan flop (SDFH) has only a
+QN output, and the inverters on the scan paths between flops cancel out on every
+chain. A chain therefore inverts when its length is odd. The lengths were counted on
+the hand-off netlist, from each ``scan_out`` back to its ``scan_in``
+(``flow/integration_tables.py``). The scan shift simulation of the release
+(``tools/scan_shift.sh``, ``runs/2026-12-20_signoff_pass.rst``) measured the same
+lengths and polarities.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 and 7
+     - ``clk_core``
+     - 930
+     - same
+   * - 1 to 6, 8 to 14
+     - ``clk_core``
+     - 931
+     - inverted
+   * - 15
+     - ``ahb_hclk``
+     - 88
+     - same
+
+The chains hold 14,051 flops, every register of the block but the two flops of the
+core-in-reset flag, which have an asynchronous set and stay off the chains.
+
+Shift
+~~~~~
+
+``scan_mode`` is high for the whole test and ``scan_en`` is high while shifting. With
+``scan_en`` high, every scan flop loads its scan input and the 12 clock gates are
+open. Both clocks shift at up to 100 MHz (10 ns) with a 50% duty cycle. No chain
+crosses between the clocks, so chains 0 to 14 and chain 15 can shift together or one
+after the other. ``scan_in`` has a 2.0 ns input delay and ``scan_out`` a 2.0 ns output
+delay, both counted from the mean arrival of the chain's own clock, as
+``constraints/mpu_shift.sdc`` sets them. With ``scan_mode`` high the core reset synchronizer is bypassed, so
+``rst_core_n`` acts on the core registers at the next ``clk_core`` edge and the tester
+drives it as an ordinary test input.
+
+Only shift is a timed test mode. Capture with ``scan_en`` low has no constraints of its
+own, and capture at speed was not timed.
+
+In functional use ``scan_mode`` and ``scan_en`` must be low. The functional constraints
+hold both at zero.
+
+After reset
+~~~~~~~~~~~
+
+Once both resets have acted, ``prim_valid``, ``prim_crossing`` and ``prim_data`` are
+zero, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The reset check of the
+release (``tools/xsim.sh``, ``runs/2026-12-20_signoff_pass.rst``) shows these control
+outputs known after reset, in a four-state simulation of the RTL.
+
+Two groups of outputs stay unknown. ``ahb_hrdata`` has no reset and is unknown until
+the first read completes. In the layout every ``scan_out[i]`` is driven by the last flop
+of chain i, not by the RTL's constant zero, so in functional use it follows that flop.
+We ran the reset check's stimulus once more on the final netlist with every output
+watched, which the committed check does not do. Besides ``ahb_hrdata``, it found
+``scan_out[1]`` to ``scan_out[12]`` and ``scan_out[15]`` unknown over the 140 core
+cycles that the check watches, because those chains end on flops without a reset.
+Only ``scan_out[0]``, ``[13]`` and ``[14]`` were known. The chip must not use
+``scan_out`` outside test, and its own four-state simulation will see these bits
+unknown.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout: GDS, LEF, Liberty for
-the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.
+``make views`` builds the hand-off views from the routed layout into
+``build/mpu/views``, and the merged GDS as ``build/mpu/6_final.gds``. The SRAMs have
+no layout in the kit, so they are empty cells in the GDS and must be replaced by the
+chip's SRAM layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners
+     - How checked
+   * - GDS
+     - ``build/mpu/6_final.gds``
+     -
+     - see run record
+   * - LEF abstract
+     - ``mpu.lef``
+     -
+     - see run record
+   * - Liberty timing models, ``func`` only
+     - ``mpu_slow.lib``, ``mpu_typical.lib``, ``mpu_fast.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - see run record
+   * - Netlist
+     - ``mpu.v``
+     -
+     - see run record
+   * - SPEF
+     - ``mpu.spef``
+     - one RC corner, from the seven-metal extraction rules
+     - see run record
+   * - SDC
+     - ``mpu_func.sdc``, ``mpu_shift.sdc``
+     -
+     - see run record
+
+The Liberty models were written from the functional constraints without the port
+drivers (``mpu_func_model.sdc`` beside them). They carry no shift mode, and
+``scan_en`` and ``scan_mode`` have no arcs in them, so shift is timed on the netlist
+and SPEF with ``mpu_shift.sdc``. Every arc through an SRAM comes from its typical
+view, at each corner, and is an estimate. The SDC files are the block's own
+constraints for timing the netlist alone, with the port budgets tied to a register
+near the mean clock arrival. At chip level the real paths replace the port delays.
 
 Abstract
 ~~~~~~~~
@@ -216,3 +755,27 @@ copies of the final GDS. On the final GDS the outline check prints:
    gds_outline: PASS build/mpu/6_final.gds, top cell mpu: no shape in the notch
    (149.04,87.48;223.56,174.96) um or outside the die on 38 layers; 192 cells,
    empty: fakeram7_128x64 (16 placed), fakeram7_256x32 (4 placed); SRAMs drawn: none
+
+What was not measured
+---------------------
+
+- The SRAMs' timing at SS and FF and their real power. Every SRAM figure here rests on
+  the typical-only views and the specification's estimates.
+- How the supply current divides between the bumps, and the drop through the pads'
+  vias and the chip's grid.
+- Sign-off at 20% more SRAM power. Only the grid plan covers it.
+- Capture at speed, a duty cycle other than 50%, and clock edges slower than the BUFx4
+  drive at the clock pins.
+- Unknown outputs on the netlist after reset, beyond the one simulation described in
+  `After reset`_. The committed reset check runs on the RTL and watches the control
+  outputs only.
+
+The tables of pins, supply straps, chains, power by unit, register latency and port
+slack are printed by ``flow/integration_tables.py``, and the SRAM and clock gate
+latencies by ``flow/clock_latency.tcl``, one corner and mode per session:
+
+.. code-block:: sh
+
+   python3 flow/integration_tables.py
+   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu CORNER=slow MODE=func \
+       sta -no_splash -exit flow/clock_latency.tcl
