@@ -12,8 +12,9 @@ ci:
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# Lock, design, bench and mutants need only the sources
-bench:
+# Lock, design, bench and mutants need only the sources, and the platform for
+# the extraction rules that the corners name
+bench: $(PLATFORM)/files.tcl
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(BUILD)/3_place.odb
@@ -37,14 +38,14 @@ vt-check: $(BUILD)/6_final.odb
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS := gds views lef-check full-signoff floorplan-check flow-gate equiv scan-check reset-check vt-check
+SIGNOFF_STEPS := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check reset-check vt-check
 
 .PHONY: full-signoff
 signoff:
 	checks/run_steps.sh $(SIGNOFF_STEPS)
 
 full-signoff: $(BUILD)/6_final.gds
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
 # Protocol models of the alignment buffer, outside CI
 .PHONY: model
@@ -127,3 +128,61 @@ lef-check-bad: lef-cases
 	done; \
 	[ $$status -eq 0 ] && echo "PASS lef-check rejects every faulty case" || echo "FAIL lef-check-bad"; \
 	exit $$status
+
+# Hand-off views timed alone in OpenSTA against the whole sign-off run, outside
+# CI: the netlist with its SPEF and each mode's SDC, and each corner's timing
+# model in a chip-level view of its ports
+STA ?= sta
+TIMING_CPUS ?= $(LAYOUT_CPUS)
+TIMING_THREADS ?= 4
+SIGNOFF_RESULTS ?= build/signoff/$(DESIGN)
+VIEWS_TIMING = $(BUILD)/views_timing
+VIEWS_SPEF ?= $(VIEWS)/$(DESIGN).spef
+TIMING_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+STA_RUN = PLATFORM_DIR=$(PLATFORM) taskset -c $(TIMING_CPUS) $(STA) -no_init -no_splash -threads $(TIMING_THREADS) -exit
+
+$(VIEWS_TIMING)/views_%.txt: $(VIEW_FILES) checks/views_timing.tcl
+	mkdir -p $(VIEWS_TIMING)
+	rm -f $@
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS) \
+		VIEWS_SPEF=$(VIEWS_SPEF) WORK_DIR=$(VIEWS_TIMING) \
+		$(STA_RUN) checks/views_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	grep '^views: ' $@.log > $@
+
+$(VIEWS_TIMING)/$(DESIGN)_chip.v: $(VIEWS)/$(DESIGN).lef checks/chip_wrapper.py
+	$(PYTHON) checks/chip_wrapper.py --netlist $(VIEWS)/$(DESIGN).v --output $@
+
+# The model's session takes the reference registers' arrivals from the flat one
+$(VIEWS_TIMING)/model_%.txt: $(VIEWS_TIMING)/views_%.txt $(VIEW_FILES) $(VIEWS_TIMING)/$(DESIGN)_chip.v \
+		checks/model_timing.tcl checks/chip_func.sdc checks/chip_shift.sdc
+	rm -f $@
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_MODEL=$(VIEWS)/$(DESIGN)_$(word 2,$(subst _, ,$*)).lib CHIP_WRAPPER=$(VIEWS_TIMING)/$(DESIGN)_chip.v \
+		CHIP_SDC=checks/chip_$(word 1,$(subst _, ,$*)).sdc REFERENCE_RESULTS=$(VIEWS_TIMING)/views_$*.txt \
+		$(STA_RUN) checks/model_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	grep '^model: ' $@.log > $@
+
+.PHONY: views-timing
+views-timing: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).txt $(VIEWS_TIMING)/model_$(run).txt)
+	$(PYTHON) checks/views_compare.py --report $(SIGNOFF_RESULTS)/report.json --timing $(SIGNOFF_RESULTS)/timing \
+		--views $(VIEWS) --results $(VIEWS_TIMING)
+
+# Bad inputs that the comparison must refuse, made from the run above by
+# tests/cases/views_timing/run_cases.py. The wrong-corner case times the fast
+# model in the slow sessions.
+VIEWS_CASES = $(BUILD)/views_timing_cases
+
+.PHONY: views-timing-cases
+views-timing-cases: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).txt $(VIEWS_TIMING)/model_$(run).txt)
+	mkdir -p $(VIEWS_CASES)/wrong_corner
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_MODEL=$(VIEWS)/$(DESIGN)_fast.lib \
+			CHIP_WRAPPER=$(VIEWS_TIMING)/$(DESIGN)_chip.v CHIP_SDC=checks/chip_$$mode.sdc \
+			REFERENCE_RESULTS=$(VIEWS_TIMING)/views_$${mode}_slow.txt \
+			$(STA_RUN) checks/model_timing.tcl > $(VIEWS_CASES)/wrong_corner/model_$${mode}_slow.log 2>&1 \
+			|| exit 1; \
+		grep '^model: ' $(VIEWS_CASES)/wrong_corner/model_$${mode}_slow.log \
+			> $(VIEWS_CASES)/wrong_corner/model_$${mode}_slow.txt || exit 1; \
+	done
+	$(PYTHON) tests/cases/views_timing/run_cases.py --report $(SIGNOFF_RESULTS)/report.json \
+		--timing $(SIGNOFF_RESULTS)/timing --views $(VIEWS) --results $(VIEWS_TIMING) --cases $(VIEWS_CASES)

@@ -779,3 +779,48 @@ latencies by ``flow/clock_latency.tcl``, one corner and mode per session:
    python3 flow/integration_tables.py
    PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu CORNER=slow MODE=func \
        sta -no_splash -exit flow/clock_latency.tcl
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's Liberty model serves both modes, because the shift mode times the
+same port registers and differs only in the chip's own budgets and loads. The
+model's setup and hold arcs carry the block's 5% derates, but its
+clock-to-output arcs do not. The chip must derate the block instance's cell
+delays by 5% early and late (``set_timing_derate -cell_delay`` on the instance)
+and leave its checks as they are. Arcs through the SRAMs come from their
+typical-only views, so they are estimates at every corner, as each model's
+header says.
+
+The port budgets count from a reference register near the mean clock arrival,
+named in the SDC of each mode. OpenSTA takes that register's late arrival for
+setup and its early arrival for hold, at inputs and outputs alike. With the
+hand-off views these are:
+
+.. list-table:: Reference register arrival, early and late (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 239.1 and 282.4
+     - 182.5 and 214.2
+     - 150.6 and 175.6
+   * - ``ahb_hclk``
+     - 64.2 and 74.9
+     - 48.4 and 56.3
+     - 39.3 and 45.5
+
+A chip that captures the outputs with its own variation, early for setup and
+late for hold, sees them tighter than the block's sign-off by the difference of
+the two, 43 ps on ``clk_core`` at SS and 25 ps at FF.
+
+The SPEF is one extraction for every corner, since the kit has one set of
+extraction rules. It comes from the router's extraction with the seven-metal
+rules and holds 130 pF against the 111 pF of sign-off's extraction, so the
+netlist timed with it shows up to 25 ps less setup slack than sign-off, and the
+models, written from it, follow it. ``make views-timing`` times the netlist with
+the SPEF and each mode's SDC, and each model in a chip-level view, in OpenSTA and
+compares them with the sign-off run (``runs/2026-12-20_views_timing.rst``).

@@ -90,6 +90,14 @@ this trial are not kept in the project, and ``runs/`` has no record of it.
 So the derived setup extracts wires on M1 to M7 as the kit does, while the
 kit's rules read against a seven-layer LEF do not.
 
+The gap is larger on the full layout. OpenROAD's extraction of the signed-off
+layout finds 111.3 pF of wire capacitance with the kit's rules and 119.5 pF with
+the cut rules (``runs/2026-12-20_views_timing.rst``). Sign-off took the kit's rules
+by default until then. It now reads the cut rules at every corner (``[[corner]]``
+with ``rcx`` in ``signoff/mpu.toml``), and the hand-off SPEF is that same
+extraction. The layout tool's own extraction with the cut rules reads 129.8 pF,
+so the flow's timing stays on the pessimistic side of sign-off's.
+
 Checks
 ------
 

@@ -21,11 +21,9 @@ switch -- $view {
         # all. flow/abstract_lef.py redraws that over the L with pin slots.
         write_abstract_lef -bloat_occupied_layers $results_dir/views_abstract_box.lef
         write_verilog -remove_cells $filler_cells $views_dir/$design.v
-        extract_parasitics -ext_model_file $rcx_rules
-        write_spef $views_dir/$design.spef
     }
     func - shift {
-        extract_for_timing $results_dir/views_$view.spef
+        read_spef $views_dir/$design.spef
         set ::clock_tree_built 1
         read_sdc constraints/${design}_$view.sdc
         write_sdc $views_dir/${design}_$view.sdc
@@ -42,10 +40,25 @@ switch -- $view {
         puts $stream [join $lines "\n"]
         close $stream
 
-        extract_for_timing $results_dir/views_$view.spef
+        read_spef $views_dir/$design.spef
         set ::clock_tree_built 1
         read_sdc $model_sdc
-        write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+        set model $views_dir/${design}_$view.lib
+        write_timing_model -library_name ${design}_$view -cell_name $design $model
+
+        # SRAM caveat in the library header
+        # The SRAMs have a typical view only, so the model says itself that its
+        # arcs through them are an estimate.
+        set stream [open $model]
+        set text [read $stream]
+        close $stream
+        set caveat "Arcs through the SRAMs come from their typical-only views, so they are an estimate at the $view corner."
+        if {![regsub {\n(\s*)comment : "";\n} $text "\n\\1comment : \"$caveat\";\n" text]} {
+            error "views: no empty comment attribute in the header of $model"
+        }
+        set stream [open $model w]
+        puts -nonewline $stream $text
+        close $stream
     }
     default {
         error "views: VIEW is abstract, func, shift, slow, typical or fast, not '$view'"

@@ -159,3 +159,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 308 DRC markers in SRAM cells (M4.S.2, M4.W.5); LVS passes
      - 85,191
      - 12,635
+   * - Hand-off views timed alone in OpenSTA (`record <2026-12-20_views_timing.rst>`__)
+     - 4c6e621
+     - views
+     - +20.2 (views), +31.9 (sign-off)
+     -
+     - +8.6 (views), +7.8 (sign-off)
+     -
+     -
+     - 85,191
+     -

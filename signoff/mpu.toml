@@ -11,6 +11,25 @@ gds = "build/mpu/6_final.gds"
 [platform]
 lef = ["build/platform/asap7_7m/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
+# Extraction
+# The layout has seven metals, and the kit's ten-metal rules read against it find
+# 7% less wire capacitance than the derived seven-metal rules, which extract M1
+# to M7 as the kit does on its own stack (doc/technology.rst).
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]

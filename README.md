@@ -89,6 +89,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | the whole flow from a clean checkout and the full sign-off run with the project's own checks |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
 | `make eco-case` | the ECO stage on a routed copy with setup, hold and slew faults put in (outside CI) |
+| `make views-timing`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models timed in OpenSTA against the whole sign-off run, and the bad inputs that this comparison must refuse (outside CI) |
 | `make bumps`, `make grid-plan` | the bump feed points for sign-off, and the static drop of one rail (`PLAN_NET`) from a sign-off power run, for sizing the grid |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; everything
