@@ -99,8 +99,19 @@ $(BUILD)/6_final.gds: $(INPUTS)/6_final_gds.sum
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+# The hand-off SPEF comes from OpenROAD's extraction, the one that sign-off runs.
+# The layout tool's own extraction reads about 9% more capacitance with the same
+# rules, so the netlist timed with it did not give sign-off's slack.
+EXTRACTOR ?= openroad
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.odb flow/spef.tcl
+	mkdir -p $(LOGS) $(VIEWS)
+	PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) taskset -c $(LAYOUT_CPUS) $(EXTRACTOR) -no_splash \
+		-threads $(LAYOUT_THREADS) -exit -log $(LOGS)/views_spef.log flow/spef.tcl > /dev/null \
+		|| (tail -20 $(LOGS)/views_spef.log; exit 1)
 
 # The abstract's obstructions are redrawn over the L, with a slot at each pin
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl flow/abstract_lef.py flow/floorplan.cfg
@@ -110,12 +121,12 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl fl
 	$(PYTHON) flow/abstract_lef.py --box $(BUILD)/views_abstract_box.lef \
 		--tech $(PLATFORM)/asap7_tech_7m.lef --output $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_func.sdc
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_func.sdc
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
