@@ -5,9 +5,11 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 They worked concrete cases through it and reported faults with a failing case each.
 The tables keep every finding, its fix or the reason for none, and the test or run
 that covers it with that run's result. Bench runs are named by their ``+test``
-plusarg (``doc/verification.rst``). "Sign-off run" stands for the whole sign-off run
-of ``runs/2026-12-20_signoff_pass.rst`` (SIGNOFF PASS), in which all ten bench runs
-passed on the RTL and in gate-level simulation of both netlists.
+plusarg (``doc/verification.rst``). "Sign-off run" stands for the whole sign-off runs
+of the release (``runs/2026-12-20_release.rst``, SIGNOFF PASS with and without
+``--release``), in which all ten bench runs passed on the RTL and in gate-level
+simulation of both netlists. The earlier whole run of
+``runs/2026-12-20_signoff_pass.rst`` on the same layout passed them too.
 
 First review of the plan
 ------------------------
@@ -74,8 +76,9 @@ First review of the plan
      - MQ over two cycles on differences kept to the width that the windows allow,
        and 4-input row trees over two cycles. The plan counted 11 stages. The bench
        measures 12 cycles to ``prim_valid``, within 13.
-     - Setup at SS in the sign-off run, +31.9 ps with the worst path in this
-       network. Bench ``workload`` latency figure 12, PASS against 13.
+     - Setup at SS in the sign-off run, +28.4 ps on the worst path in this network
+       (the block's worst is +27.4 ps, in the register bridge). Bench ``workload``
+       latency figure 12, PASS against 13.
    * - DR-8
      - high
      - A core reset alone let the fabric stall the bus and replay a transfer on reset

@@ -6,9 +6,9 @@ The mpu block is delivered as a hard macro for the muon sector processor, one pe
 These notes give what the chip around it must provide, and what the chip gets at the
 block's edge.
 
-The figures come from the signed-off layout, built from commit 8dae788. Unless a table
-names another source, a figure is from the whole sign-off run of
-``runs/2026-12-20_signoff_pass.rst``. The rest were taken from the hand-off views that
+The figures come from the release build of commit 7a58932, whose layout is the one
+first built from commit 8dae788. Unless a table names another source, a figure is
+from the whole sign-off run of that release (``runs/2026-12-20_release.rst``). The rest were taken from the hand-off views that
 ``make views`` builds from that same layout, with two scripts of ours.
 ``flow/integration_tables.py`` prints the pin, strap, chain, power and port slack
 tables, and ``flow/clock_latency.tcl`` times the hand-off netlist and SPEF at one
@@ -204,28 +204,28 @@ latency of the block's registers, given below.
      - TT
      - FF
    * - ``clk_core`` registers (13,963)
-     - 259.9 (251.5 to 277.4)
-     - 198.2 (191.6 to 214.2)
-     - 163.1 (156.7 to 178.5)
+     - 261.9 (253.4 to 280.0)
+     - 199.6 (193.1 to 216.0)
+     - 164.2 (157.8 to 180.0)
    * - ``clk_core`` SRAM clock pins (20), estimate
-     - 231.9 (212.0 to 241.1)
-     - 177.1 (161.9 to 183.6)
-     - 145.9 (133.7 to 151.7)
+     - 234.0 (214.3 to 243.1)
+     - 179.3 (164.2 to 186.4)
+     - 148.1 (136.0 to 154.4)
    * - ``clk_core`` clock gates (12)
-     - 152.5 (117.9 to 196.3)
-     - 118.3 (92.1 to 150.1)
-     - 98.7 (77.0 to 123.6)
+     - 154.9 (120.1 to 198.8)
+     - 120.6 (94.2 to 152.5)
+     - 100.8 (78.9 to 125.9)
    * - ``ahb_hclk`` registers (90)
-     - 69.6 (68.9 to 70.1)
-     - 52.3 (51.5 to 53.1)
-     - 42.3 (41.4 to 43.2)
+     - 69.8 (69.4 to 70.4)
+     - 52.5 (51.8 to 53.3)
+     - 42.5 (41.6 to 43.4)
 
 The register rows are from the sign-off run. The SRAM and clock gate rows were timed
-with ``flow/clock_latency.tcl`` on the hand-off netlist and SPEF, whose register means
-agree with sign-off's within 0.8 ps. A latency is taken midway between the early and
+with ``flow/clock_latency.tcl`` on the hand-off netlist and SPEF of the release build,
+whose register means equal sign-off's. A latency is taken midway between the early and
 the late arrival, which differ by the 5% derates. The SRAMs are clocked one stage
-early on purpose (``clocking.rst``), about 29 ps before the register mean at SS, 21 ps
-at TT and 17 ps at FF in the same sessions. Their arrival is an estimate only because
+early on purpose (``clocking.rst``), about 28 ps before the register mean at SS, 20 ps
+at TT and 16 ps at FF in the same sessions. Their arrival is an estimate only because
 the SRAM's clock pin capacitance comes from its typical view.
 
 In shift the trees are the same, and so are the latencies. The sign-off run gives
@@ -259,14 +259,14 @@ What the chip must provide
      - 97 ps and 111 ps
      - 52 ps and 54 ps
    * - Latency to balance against, SS, TT and FF
-     - 259.9, 198.2 and 163.1 ps
-     - 69.6, 52.3 and 42.3 ps
+     - 261.9, 199.6 and 164.2 ps
+     - 69.8, 52.5 and 42.5 ps
    * - Uncertainty inside the block's budgets, setup and hold
      - 21 ps and 8 ps
      - 120 ps and 8 ps
    * - Transition at the root buffer's input as signed off, SS, TT and FF
-     - 19.2, 13.6 and 10.7 ps
-     - 22.4, 15.9 and 12.5 ps
+     - 19.4, 13.7 and 10.8 ps
+     - 23.1, 16.3 and 12.7 ps
 
 The constraints drive every input, the clocks included, with a BUFx4, which gives the
 transitions in the last row (``flow/clock_latency.tcl``). A slower edge at the pin
@@ -275,10 +275,10 @@ but hardly the skew inside the block. The Liberty models give the clock tree pat
 against the input transition, from 0 ps up. At SS both the earliest and the latest
 path grow by about 6 ps for each 20 ps of transition.
 
-Inside the block, the clock slew at register pins is 45.7 ps at TT (sign-off limit
-60 ps). The registers on port paths lie within 11.1 ps of the mean at SS, 9.9 ps at TT
-and 10.0 ps at FF (``clocking.rst`` allows 30 ps), and any two registers joined by a
-path are within 25.9 ps of each other.
+Inside the block, the clock slew at register pins is 46.5 ps at TT (sign-off limit
+60 ps). The registers on port paths lie within 11.4 ps of the mean at SS, 9.7 ps at TT
+and 9.8 ps at FF (``clocking.rst`` allows 30 ps), and any two registers joined by a
+path are within 26.5 ps of each other.
 
 The port budgets count from the mean clock arrival at the block's registers, not from
 the clock pin. A link input delay of 250 ps means that the data must be at the block's
@@ -286,14 +286,14 @@ pin 250 ps after the clock edge reaches the block's registers, taking that edge 
 their mean latency. The chip's own flops on these paths, the receiver's launching
 flops and the capturing flops on the primitive outputs, should therefore see the clock
 at that same latency. For example, at SS a clock edge that reaches the ``clk_core`` pin
-at time T reaches the block's registers at T + 259.9 ps. A receiver flop clocked at
-T + 259.9 ps has the whole 250 ps for its clock-to-output and wire. Clocked 30 ps
+at time T reaches the block's registers at T + 261.9 ps. A receiver flop clocked at
+T + 261.9 ps has the whole 250 ps for its clock-to-output and wire. Clocked 30 ps
 later, it has 220 ps. Clocked earlier, it eats into the hold margin instead, of which
 the block has little on the link inputs (next table).
 
 In the chip's clock tree synthesis this means giving the block's two clock pins the
 latencies above as insertion delays, rather than taking them as ordinary sinks. The
-block's latency moves from 163 ps at FF to 260 ps at SS, and a chip tree of another
+block's latency moves from 164 ps at FF to 262 ps at SS, and a chip tree of another
 make will not scale the same way, so the chip must balance against the block at SS
 and at FF.
 
@@ -315,28 +315,28 @@ in the other direction.
      - Hold slack at FF (ps)
    * - Links in
      - 250 ps input delay, BUFx4 driver
-     - 79.3 (``link_bc0``)
-     - 10.6
+     - 77.3 (``link_bc0``)
+     - 10.4
    * - Primitives out
      - 360 ps output delay, 10 fF load
-     - 88.8
+     - 88.5
      - 48.4
    * - AHB-Lite in, ``ahb_hresetn`` included
      - 1.6 ns input delay at 250 MHz
-     - 1917
-     - 9.0 (``ahb_hresetn``)
+     - 1914
+     - 9.1 (``ahb_hresetn``)
    * - AHB-Lite out
      - 1.6 ns output delay, 5 fF load
-     - 2048
-     - 60.6
+     - 2039
+     - 60.9
    * - Scan in, ``shift``
      - 2.0 ns input delay at 100 MHz
-     - 7724
-     - 7.8 (``scan_in[15]``)
+     - 7723
+     - 8.2 (``scan_in[15]``)
    * - Scan out, ``shift``
      - 2.0 ns output delay, 5 fF load
-     - 7717
-     - 43.7
+     - 7713
+     - 44.1
 
 The minimum delay of every port is zero, so hold at a port assumes that the data
 changes no earlier than the mean clock arrival. Paths between ``clk_core`` and
@@ -483,16 +483,16 @@ from a simulation without cell delays, which leaves glitch power out.
      - 23.6 (15.6 from Liberty, 8.0 estimated)
    * - Link unpackers (``links[*].unpacker``)
      - 9,193
-     - 3.74
+     - 3.75
    * - Alignment buffer logic (``links[*].buffer``)
      - 11,613
-     - 5.21
+     - 5.22
    * - Timer (``timer``)
      - 478
      - 0.23
    * - Station converters (``stations[*].converter``)
      - 6,200
-     - 3.83
+     - 3.84
    * - Ghost cancel (``cancel``)
      - 33,433
      - 0.50
@@ -504,17 +504,17 @@ from a simulation without cell delays, which leaves glitch power out.
      - 1.03
    * - Clock trees, with the 20 SRAM clock buffers
      - 629
-     - 6.25
+     - 6.32
    * - Repair, hold and port buffers and the ``scan_en`` tree at the top level
      - 11,600
-     - 0.53
+     - 0.54
    * - Total, estimate
      - 85,191
-     - 155.8
+     - 155.9
 
-The SRAMs take 134.4 mW and the logic 21.4 mW. The clock gates are counted with the
+The SRAMs take 134.4 mW and the logic 21.5 mW. The clock gates are counted with the
 cancel and sorter units that own them. Fillers, taps and row end cells (395,273) draw
-nothing. At 0.7 V the 155.8 mW are 222.5 mA on each rail, 11.1 mA per VDD bump and
+nothing. At 0.7 V the 155.9 mW are 222.7 mA on each rail, 11.1 mA per VDD bump and
 13.9 mA per VSS bump on average. How the current divides between the bumps was not
 measured.
 
@@ -531,17 +531,17 @@ own grid, bumps and pad vias, which come on top of the block's figures.
    * - Rail
      - Worst drop
      - Where
-     - Average drop
+     - Average over the 85,191 instances
      - Left of 21 mV
    * - VDD
      - 15.0 mV (2.15%)
      - SRAM of link 1, at (111.96, 163.08)
-     - 1.30 mV
+     - 1.21 mV
      - 6.0 mV
    * - VSS
-     - 14.2 mV (2.02%)
+     - 14.2 mV (2.03%)
      - SRAM clock buffer of link 2, at (138.73, 151.74)
-     - 1.68 mV
+     - 1.59 mV
      - 6.8 mV
 
 Both rest on the estimated SRAM powers. With 20% more SRAM power the grid plan gives
@@ -556,7 +556,7 @@ QN output, and the inverters on the scan paths between flops cancel out on every
 chain. A chain therefore inverts when its length is odd. The lengths were counted on
 the hand-off netlist, from each ``scan_out`` back to its ``scan_in``
 (``flow/integration_tables.py``). The scan shift simulation of the release
-(``tools/scan_shift.sh``, ``runs/2026-12-20_signoff_pass.rst``) measured the same
+(``tools/scan_shift.sh``, ``runs/2026-12-20_release.rst``) measured the same
 lengths and polarities.
 
 .. list-table:: Scan chains
@@ -606,7 +606,7 @@ After reset
 
 Once both resets have acted, ``prim_valid``, ``prim_crossing`` and ``prim_data`` are
 zero, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The reset check of the
-release (``tools/xsim.sh``, ``runs/2026-12-20_signoff_pass.rst``) shows these control
+release (``tools/xsim.sh``, ``runs/2026-12-20_release.rst``) shows these control
 outputs known after reset, in a four-state simulation of the RTL.
 
 Two groups of outputs stay unknown. ``ahb_hrdata`` has no reset and is unknown until
@@ -624,9 +624,9 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/mpu/views``, and the merged GDS as ``build/mpu/6_final.gds``. The SRAMs have
-no layout in the kit, so they are empty cells in the GDS and must be replaced by the
-chip's SRAM layout.
+``build/mpu/views``, and ``make gds`` the merged GDS as ``build/mpu/6_final.gds``.
+None of them is kept in the repository. The SRAMs have no layout in the kit, so
+they are empty cells in the GDS and must be replaced by the chip's SRAM layout.
 
 .. list-table::
    :header-rows: 1
@@ -636,37 +636,49 @@ chip's SRAM layout.
      - Corners
      - How checked
    * - GDS
-     - ``build/mpu/6_final.gds``
-     -
-     - see run record
+     - ``6_final.gds``
+     - none
+     - ``make gds-check`` on every GDS written: nothing in the notch or outside
+       the die, nothing above M7, no empty cell but the SRAMs. ``make gds-case``
+       shows six damaged copies failing (``runs/2026-12-20_views_gds.rst``).
+       Sign-off's DRC and LVS on the same file.
    * - LEF abstract
      - ``mpu.lef``
-     -
-     - see run record
-   * - Liberty timing models, ``func`` only
+     - none
+     - ``make lef-check``: pins equal to the final DEF, obstructions against the
+       routed layout, and a stand-in receiver in the notch routed with no
+       violation. ``make lef-check-bad`` shows four faulty copies failing
+       (``runs/2026-12-20_views_lef.rst``).
+   * - Liberty timing models
      - ``mpu_slow.lib``, ``mpu_typical.lib``, ``mpu_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - see run record
+     - ``make views-timing``: port slack in a chip-level view, in both modes,
+       within 5 ps of sign-off's at each corner. Each header states the SRAM
+       estimate (``runs/2026-12-20_views_timing.rst``).
    * - Netlist
      - ``mpu.v``
-     -
-     - see run record
+     - none
+     - ``make views-timing``, with the SPEF and SDC below. The final netlist
+       that it is written from is proved equal to the RTL (``make equiv``).
    * - SPEF
      - ``mpu.spef``
-     - one RC corner, from the seven-metal extraction rules
-     - see run record
+     - one RC corner for all three, from the seven-metal extraction rules
+     - Equal to sign-off's extraction. ``make views-timing``: worst setup and
+       hold of each mode and corner within 3 ps of sign-off's.
    * - SDC
      - ``mpu_func.sdc``, ``mpu_shift.sdc``
-     -
-     - see run record
+     - none
+     - ``make views-timing``, as for the SPEF
 
 The Liberty models were written from the functional constraints without the port
-drivers (``mpu_func_model.sdc`` beside them). They carry no shift mode, and
-``scan_en`` and ``scan_mode`` have no arcs in them, so shift is timed on the netlist
-and SPEF with ``mpu_shift.sdc``. Every arc through an SRAM comes from its typical
-view, at each corner, and is an estimate. The SDC files are the block's own
-constraints for timing the netlist alone, with the port budgets tied to a register
-near the mean clock arrival. At chip level the real paths replace the port delays.
+drivers (``mpu_func_model.sdc`` beside them), since the clock port's driving cell
+would otherwise be counted into every arc and make hold at the chip look better
+than it is. Each model was written in a session with only its own corner's
+libraries loaded. ``scan_en`` and ``scan_mode`` have no arcs in them. Every arc
+through an SRAM comes from its typical view, at each corner, and is an estimate.
+The SDC files are the block's own constraints for timing the netlist alone, with
+the port budgets tied to a reference register near the mean clock arrival. At
+chip level the real paths replace the port delays.
 
 Abstract
 ~~~~~~~~
@@ -756,30 +768,6 @@ copies of the final GDS. On the final GDS the outline check prints:
    (149.04,87.48;223.56,174.96) um or outside the die on 38 layers; 192 cells,
    empty: fakeram7_128x64 (16 placed), fakeram7_256x32 (4 placed); SRAMs drawn: none
 
-What was not measured
----------------------
-
-- The SRAMs' timing at SS and FF and their real power. Every SRAM figure here rests on
-  the typical-only views and the specification's estimates.
-- How the supply current divides between the bumps, and the drop through the pads'
-  vias and the chip's grid.
-- Sign-off at 20% more SRAM power. Only the grid plan covers it.
-- Capture at speed, a duty cycle other than 50%, and clock edges slower than the BUFx4
-  drive at the clock pins.
-- Unknown outputs on the netlist after reset, beyond the one simulation described in
-  `After reset`_. The committed reset check runs on the RTL and watches the control
-  outputs only.
-
-The tables of pins, supply straps, chains, power by unit, register latency and port
-slack are printed by ``flow/integration_tables.py``, and the SRAM and clock gate
-latencies by ``flow/clock_latency.tcl``, one corner and mode per session:
-
-.. code-block:: sh
-
-   python3 flow/integration_tables.py
-   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu CORNER=slow MODE=func \
-       sta -no_splash -exit flow/clock_latency.tcl
-
 Timing views
 ~~~~~~~~~~~~
 
@@ -797,30 +785,59 @@ named in the SDC of each mode. OpenSTA takes that register's late arrival for
 setup and its early arrival for hold, at inputs and outputs alike. With the
 hand-off views these are:
 
-.. list-table:: Reference register arrival, early and late (ps)
+.. list-table:: Reference register arrival, early and late (ps), ``make views-timing``
    :header-rows: 1
 
    * - Clock
      - SS
      - TT
      - FF
-   * - ``clk_core``
-     - 239.1 and 282.4
-     - 182.5 and 214.2
-     - 150.6 and 175.6
-   * - ``ahb_hclk``
-     - 64.2 and 74.9
-     - 48.4 and 56.3
-     - 39.3 and 45.5
+   * - ``clk_core`` (``cancel.in_window[101]``)
+     - 240.7 and 283.0
+     - 184.4 and 215.5
+     - 152.5 and 177.3
+   * - ``ahb_hclk`` (``slave.hrdata[11]``)
+     - 64.4 and 75.2
+     - 48.4 and 56.4
+     - 39.2 and 45.4
 
 A chip that captures the outputs with its own variation, early for setup and
 late for hold, sees them tighter than the block's sign-off by the difference of
-the two, 43 ps on ``clk_core`` at SS and 25 ps at FF.
+the two, 42 ps on ``clk_core`` at SS and 25 ps at FF. Sign-off's output
+slacks (see `Port budgets and margins`_) cover that.
 
-The SPEF is one extraction for every corner, since the kit has one set of
-extraction rules. It comes from the router's extraction with the seven-metal
-rules and holds 130 pF against the 111 pF of sign-off's extraction, so the
-netlist timed with it shows up to 25 ps less setup slack than sign-off, and the
-models, written from it, follow it. ``make views-timing`` times the netlist with
-the SPEF and each mode's SDC, and each model in a chip-level view, in OpenSTA and
-compares them with the sign-off run (``runs/2026-12-20_views_timing.rst``).
+The SPEF is one extraction for every corner, because the seven-metal rules hold a
+single process corner. It is the extraction that sign-off runs, OpenROAD's with
+those rules and the platform's via resistances, and equals sign-off's SS, TT and
+FF files but for the date line. ``make views-timing`` times the netlist with the
+SPEF and each mode's SDC, and each model in a chip-level view of its ports
+(``checks/chip_func.sdc``, ``checks/chip_shift.sdc``), in OpenSTA alone, and
+compares them with the whole sign-off run (``runs/2026-12-20_views_timing.rst``).
+
+What was not measured
+---------------------
+
+- The SRAMs' timing at SS and FF and their real power. Every SRAM figure here rests on
+  the typical-only views and the specification's estimates.
+- How the supply current divides between the bumps, and the drop through the pads'
+  vias and the chip's grid.
+- Sign-off at 20% more SRAM power. Only the grid plan covers it.
+- A receiver abutting the notch with its pins facing ours, and routing into the
+  abstract's slots with OpenROAD's detailed router (`Abstract`_).
+- Sign-off's DRC and LVS on a GDS with the SRAM abstracts drawn, beyond the trial
+  of ``runs/2026-12-20_views_gds.rst``.
+- Capture at speed, a duty cycle other than 50%, and clock edges slower than the BUFx4
+  drive at the clock pins.
+- Unknown outputs on the netlist after reset, beyond the one simulation described in
+  `After reset`_. The committed reset check runs on the RTL and watches the control
+  outputs only.
+
+The tables of pins, supply straps, chains, power by unit, register latency and port
+slack are printed by ``flow/integration_tables.py``, and the SRAM and clock gate
+latencies by ``flow/clock_latency.tcl``, one corner and mode per session:
+
+.. code-block:: sh
+
+   python3 flow/integration_tables.py
+   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu CORNER=slow MODE=func \
+       sta -no_splash -exit flow/clock_latency.tcl

@@ -316,3 +316,59 @@ Open and unchecked
   worse register path at the same register is not counted on sign-off's side.
   With sign-off's parasitics the groups agreed within 2.2 ps, so none was hidden.
 - The LEF, the GDS and the SRAM views themselves were not checked here.
+
+After the fix
+-------------
+
+Two changes followed from the first run. The hand-off SPEF is now written by
+OpenROAD's extraction (``flow/spef.tcl``), the one that sign-off runs, because the
+router's extraction reads 8.6% more capacitance with the same rules. And sign-off
+now reads the derived seven-metal rules at every corner (``[[corner]]`` with
+``rcx`` in ``signoff/mpu.toml``), since the kit's ten-metal rules read against
+the seven-metal layout found 7.4% less wire capacitance than the rules that
+extract M1 to M7 as the kit does (``doc/technology.rst``). The hand-off SPEF then
+equals sign-off's ``SS.spef`` but for the date line, with 119.5 pF of wire
+capacitance. The models and the SDCs are written from it.
+
+With that, sign-off's worst setup at SS in ``func`` went from 31.9 to 27.4 ps and
+in ``shift`` from 72.0 to 61.9 ps, and hold at FF from 7.8 to 8.2 ps. The views
+check of the release run (``2026-12-20_release.rst``, ``make signoff`` on commit
+7a58932) passed every figure:
+
+.. code-block:: text
+
+   Netlist, SPEF and SDC against sign-off (tolerance 3 ps)
+   slow     func   setup      27.38     27.38   +0.00 ok
+   slow     shift  setup      61.85     61.85   +0.00 ok
+   typical  func   setup     165.57    165.99   +0.42 ok
+   fast     func   setup     199.95    201.50   +1.55 ok
+   fast     func   hold        8.24      8.10   -0.14 ok
+   ...
+   Timing models against the flat netlist (tolerance 2 ps) and sign-off's port paths (5 ps)
+   slow     func   clk_core  input     setup      77.35     77.35     77.95   +0.61     +0.61 ok
+   slow     func   clk_core  output    setup      88.45     88.45     88.35   -0.10     -0.10 ok
+   fast     func   clk_core  output    setup     199.95    201.50    201.35   -0.15     +1.40 ok
+   ...
+   PASS views timing
+
+.. list-table:: Largest differences in the release run (ps)
+   :header-rows: 1
+
+   * - Comparison
+     - First run
+     - Release run
+   * - Netlist, SPEF and SDC against sign-off, worst setup or hold
+     - 24.82
+     - 1.55 (FF ``func`` setup)
+   * - Models against sign-off's port paths
+     - 15.21
+     - 1.40 (FF ``func`` ``clk_core`` output setup)
+   * - Models against the flat netlist
+     - 0.61
+     - 0.61
+
+The remaining differences come from the reference register. The view SDCs count
+the budgets from ``cancel.in_window[101]`` and sign-off from its own choice, and
+OpenSTA takes the late arrival of that register for setup and the early one for
+hold. ``make views-timing-cases`` ran again on the release build and refused all
+six spoiled inputs (``6 passed, 0 failed``).

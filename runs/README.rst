@@ -169,3 +169,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      -
      - 85,191
      -
+   * - Release 1.0: ``make signoff`` from a clean checkout, then ``--release`` (`record <2026-12-20_release.rst>`__)
+     - 7a58932
+     - sign-off, SIGNOFF PASS twice; views checked
+     - +27.4 (sign-off, seven-metal extraction)
+     - 0
+     - +8.2 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass
+     - 85,191
+     - 12,635

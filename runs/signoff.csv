@@ -1,1 +1,19 @@
 name,figure,value
+mpu,bench_cancel_sort_latency_cycles,12
+mpu,bench_crossing_cycles,35
+mpu,bench_segments_per_crossing,128
+mpu,bench_traffic_begin_ns,4169
+mpu,bench_traffic_end_ns,5428
+mpu,cell_area_um2,12635.3
+mpu,core_area_um2,38257.9
+mpu,die_area_um2,39114.1
+mpu,excepted_endpoints,5970
+mpu,exceptions,16
+mpu,hold_slack_ns,0.008238
+mpu,max_delays_ns,0.7127
+mpu,period_ns,0.7127
+mpu,power_mw,155.881
+mpu,setup_slack_ns,0.027381
+mpu,synth_cells,74237
+mpu,timed_endpoints,59665
+mpu,wire_length_um,704192

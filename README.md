@@ -13,69 +13,99 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 ## Targets and results
 
-Figures come from the whole sign-off run recorded in
-[runs/2026-12-20_signoff_pass.rst](runs/2026-12-20_signoff_pass.rst), on the layout
-built from commit 8dae788 (the later commits change no layout input). Slack, clock,
-power and drop figures rest in part on the typical-only SRAM views and the
-specification's estimated SRAM powers, and are estimates where they touch an SRAM.
+Release 1.0 is commit 7a58932. Every figure below comes from the release run on it
+([runs/2026-12-20_release.rst](runs/2026-12-20_release.rst)): `make signoff` from a
+clean checkout with an empty `build/`, which rebuilt the layout from synthesis and
+gave SIGNOFF PASS, then `signoff run signoff/mpu.toml --release`, which passed too.
+Paths through the SRAMs, the power and the drop rest on the SRAMs' typical-only
+views and the specification's estimated SRAM powers, so those figures are
+estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +31.9 ps |
-| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +7.8 ps at FF, +22.2 ps at SS |
-| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +72 ps at SS) |
-| Port registers around the mean clock arrival | 30 ps | 11.1 ps |
+| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +27.4 ps |
+| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +8.2 ps at FF, +23.0 ps at SS |
+| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +61.9 ps at SS) |
+| Port registers around the mean clock arrival | 30 ps (sign-off applies 35.6 ps) | 11.4 ps |
 | Crossing throughput (bench) | 35 cycles | 35 |
 | Segments per crossing at full load (bench) | 128 | 128 |
 | Cancel-and-sort latency (bench) | 13 cycles | 12 |
 | Utilization of the L | 56% | 55.9% (frozen netlist and SRAMs) |
 | Outline | 39,114.1 um2 bounding box | 39,114.1 um2 |
-| Placed instances | about 80,000 | 85,191 (without fillers and taps) |
-| SLVT share of instances | at most 25% | 3.07% (final layout, `checks/vt_mix.py`) |
-| Static IR drop per rail | 3% | VDD 2.15% (15.0 mV), VSS 2.02% (14.2 mV) at 155.8 mW |
-| Shapes on M8, M9, V7, V8 | none | none (`checks/gds_layers.py`) |
+| Placed instances | about 80,000 | 85,171 cells and 20 SRAMs (without fillers and taps) |
+| SLVT share of instances | at most 25% | 3.07% (`checks/vt_mix.py`) |
+| Static IR drop per rail | 3% | VDD 2.15% (15.0 mV), VSS 2.03% (14.2 mV) at 155.9 mW |
+| Shapes on M8, M9, V7, V8, or in the notch | none | none (`make gds-check`) |
 | Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
 | Line and branch coverage | 90% | 99.8% and 99.2% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
+| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 1.6 ps (3 ps allowed), Liberty models within 1.4 ps at the ports (5 ps allowed) |
 
 ## Status
 
-The RTL is frozen at N = 4 candidates per station (commit 19df61f and the fixes
-after it), and the outline was fixed from the frozen netlist at 56% utilization of
-the L: a 223.56 x 174.96 um die with a 74.52 x 87.48 um notch.
+**Signed off.** The release run gives SIGNOFF PASS for the whole `signoff run` on one
+layout, with `--release` too, and every project check of `make signoff` passes:
+the views (abstract, GDS, timing), floorplan, flow gate, equivalence, scan shift,
+reset and Vt mix. `signoff/pending` is empty, so no item is open there.
 
-**Signed off.** The whole `signoff run` on one layout gives SIGNOFF PASS, with
-`--release` too, and the
-project's own checks (floorplan, flow gate, equivalence, scan shift, reset and Vt
-mix) pass. `signoff/pending` is empty.
+The RTL is frozen at N = 4 candidates per station, and the outline was fixed from
+the frozen netlist at 56% utilization of the L: a 223.56 x 174.96 um die with a
+74.52 x 87.48 um notch.
 
 Closed:
 - RTL of every unit at full size, with the reference model, the bench (10 runs) and
-  the Murphi models of the alignment buffer; coverage, mutants, gate-level
+  the Murphi models of the alignment buffer. Coverage, mutants, gate-level
   simulation, equivalence and the RTL check pass, the last with no retimed
   registers.
-- Layout from synthesis to GDS on M1 to M7 with no router marker; setup and hold met
-  at SS, TT and FF in `func` and `shift`; DRC and LVS pass; no shape above M7.
+- Layout from synthesis to GDS on M1 to M7 with no router marker. Setup and hold are
+  met at SS, TT and FF in `func` and `shift`, DRC and LVS pass, and there is no
+  shape above M7.
 - Static IR drop within 3% on both rails, with a 40 um bump array for each rail.
-  The bump array is a demand on the chip (doc/integration.rst).
-- Post-route ECO stage (`make eco`), which mended a 17.6 ps setup miss of the
-  routed layout.
-- Clock-domain crossings and netlist structure pass with every entry explained.
+- Post-route ECO stage (`make eco`).
+- Hand-off views: an abstract LEF over the L that leaves the notch free, checked
+  beside a stand-in receiver; a GDS with nothing in the notch or above M7; Liberty
+  models, netlist, SPEF and SDC that give sign-off's slack in OpenSTA alone.
+  doc/integration.rst holds what the chip needs.
 
-Open:
-- Placed instances are 6% above the 80,000 of the target; N = 4 is the smallest N
+Open (none of these is a sign-off item):
+- Placed instances are 6% above the 80,000 of the target. N = 4 is the smallest N
   that the specification accepts.
 - SRAM timing and power rest on typical-only views and the specification's estimated
-  macro powers, so those figures are estimates. By the grid plan the drop stays
-  within 3% with 20% more SRAM power (19.2 mV on VDD, doc/power.rst); sign-off has
-  not been run at that power.
+  macro powers. By the grid plan the drop stays within 3% with 20% more SRAM power
+  (19.2 mV on VDD, doc/power.rst), but sign-off has not been run at that power.
 - 9 of 44,234 compare points of the RTL check (the event counters) rest on random
   cycles rather than a proof.
+
+## Release 1.0
+
+Commit 7a58932, tagged `v1.0`. Verdict: SIGNOFF PASS, whole run and `--release`
+([runs/2026-12-20_release.rst](runs/2026-12-20_release.rst)).
+
+Delivered:
+- the RTL, the bench and the reference model, constraints for `func` and `shift`,
+  and the scripts from synthesis through ECO to GDS;
+- the sign-off configuration (`signoff/`) and the run records (`runs/`);
+- `make views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the
+  SDC of each mode, each checked by `make gds-check`, `make lef-check` and
+  `make views-timing`;
+- the plan, the interface specification and the integration notes (`doc/`).
+
+Known limitations:
+- SRAM timing is typical-only and SRAM power is estimated, so every figure through
+  an SRAM is an estimate, in the models too.
+- The chip must follow the bump map of doc/integration.rst: 40 um arrays per rail
+  at a fixed offset, pads landing on the block's own M7 straps.
+- The link pins stand 0.144 um inside the notch edge. The abstract opens a narrow
+  slot in front of each pin. The layout tool routes into it, but OpenROAD's
+  detailed router finds no access point there, and a receiver abutting the notch
+  must face each link pin on its track.
+- `scan_out` and `ahb_hrdata` are unknown after reset until shifted or read.
+- The SRAM cells are empty in the GDS, since the kit has only their abstracts.
 
 ## Building
 
 The flow needs the installed ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is
+OpenROAD, OpenSTA, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is
 the project's sign-off: only its `SIGNOFF PASS` counts as signed off. The synthesis,
 layout, simulation and equivalence tools, their versions and the step each one runs
 are listed in [tools/README.rst](tools/README.rst).
@@ -85,6 +115,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
 | `make lef-check`, `make lef-check-bad` | the LEF abstract against the final layout and beside a stand-in receiver in the notch, and the same checks on faulty copies, which must fail (doc/integration.rst) |
 | `make signoff` | the whole flow from a clean checkout and the full sign-off run with the project's own checks |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
