@@ -78,7 +78,7 @@ Open (none of these is a sign-off item):
 
 ## Release 1.0
 
-Commit 7a58932, tagged `v1.0`. Verdict: SIGNOFF PASS, whole run and `--release`
+Commit 7a58932, tagged `v1.0` where tags are kept. Verdict: SIGNOFF PASS, whole run and `--release`
 ([runs/2026-12-20_release.rst](runs/2026-12-20_release.rst)).
 
 Delivered:
