@@ -14,7 +14,7 @@ check_gds = ( $(STREAM_PYTHON) checks/gds_layers.py --top $(DESIGN) $(1); layers
 include tools/flow.mk
 include ci.mk
 
-.PHONY: platform synth floorplan place cts route eco final gds views pictures
+.PHONY: platform synth floorplan place cts route eco final gds views pictures pin-eco
 
 platform: $(PLATFORM)/files.tcl
 synth: $(BUILD)/1_synth.v
@@ -27,6 +27,25 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.gds $(VIEW_FILES)
 pictures: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png $(BUILD)/6_final.png doc/layout.png
+
+# Release 1.1: the link pins carried out to the notch edges by a metal-only ECO
+# on release 1.0's final database. The ECO's folder gets the same GDS, views
+# and picture as the flow's, by the same rules. The inner make takes the ECO's
+# database as up to date, so that it never walks the flow's stages there.
+ECO_BUILD := build/$(DESIGN)_pin_eco
+ECO_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(ECO_BUILD) RELEASE_DIR=$(BUILD) \
+	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
+
+$(INPUTS)/pin_eco.sum: $(BUILD)/6_final.odb $(FLOW_SETTINGS) eco/pin_eco.tcl
+$(ECO_BUILD)/6_final.odb: $(INPUTS)/pin_eco.sum
+	mkdir -p $(ECO_BUILD)/logs
+	$(ECO_RUN) -log $(ECO_BUILD)/logs/pin_eco.log eco/pin_eco.tcl > /dev/null \
+		|| (tail -20 $(ECO_BUILD)/logs/pin_eco.log; exit 1)
+	grep '^pin_eco:' $(ECO_BUILD)/logs/pin_eco.log
+
+pin-eco: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
+		$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(ECO_BUILD)/%)
 
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb
