@@ -30,15 +30,40 @@ equiv: $(BUILD)/6_final.odb
 scan-check: $(BUILD)/6_final.odb
 	tools/scan_shift.sh $(BUILD)/6_final.v
 
-reset-check:
+# Four states after reset, on the RTL and on the final netlist
+reset-check: $(BUILD)/6_final.odb
 	tools/xsim.sh
+	tools/xsim.sh $(BUILD)/6_final.v
+
+# Copies of the final netlist with one control register's data input left
+# open by tests/cases/reset_x/damage.py. Each must fail. Outside CI.
+RESET_CASES = $(BUILD)/reset_x_cases
+RESET_FAULTS = sorter.prim_valid\$$_DFF_P_:prim_valid slave.state[0]\$$_SDFFE_PP0P_:ahb_hreadyout
+
+.PHONY: reset-check-bad
+reset-check-bad: $(BUILD)/6_final.odb tests/cases/reset_x/damage.py
+	@mkdir -p $(RESET_CASES)
+	@status=0; for fault in $(RESET_FAULTS); do \
+		register=$${fault%%:*}; output=$${fault##*:}; \
+		$(PYTHON) tests/cases/reset_x/damage.py --register "$$register" $(BUILD)/6_final.v $(RESET_CASES)/$$output.v || exit 1; \
+		if tools/xsim.sh $(RESET_CASES)/$$output.v > $(RESET_CASES)/$$output.log 2>&1; then \
+			echo "reset-check-bad: the netlist with $$register open passes"; status=1; \
+		elif ! grep -q "^unknown after reset: $$output" $(RESET_CASES)/$$output.log; then \
+			echo "reset-check-bad: the netlist with $$register open fails, but not on $$output"; status=1; \
+		fi; \
+		grep -E '^(unknown after reset|RESET X FAIL)' $(RESET_CASES)/$$output.log; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS reset-check rejects every damaged netlist" || echo "FAIL reset-check-bad"; \
+	exit $$status
 
 vt-check: $(BUILD)/6_final.odb
 	$(PYTHON) checks/vt_mix.py $(BUILD)/6_final.def
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check reset-check vt-check
+# Release 1.0 first, then the pin ECO of release 1.1 on its database
+SIGNOFF_STEPS := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check reset-check vt-check \
+	pin-eco lef-check-eco full-signoff-eco views-timing-eco equiv-eco scan-check-eco reset-check-eco vt-check-eco
 
 .PHONY: full-signoff
 signoff:
@@ -46,6 +71,31 @@ signoff:
 
 full-signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+# Release 1.1: sign-off of the pin ECO's layout, and the project's checks on its
+# netlist, layout and views
+ECO_CONFIG := signoff/mpu_pin_eco.toml
+ECO_SIGNOFF_RESULTS := build/signoff/$(DESIGN)_pin_eco
+
+.PHONY: full-signoff-eco views-timing-eco equiv-eco scan-check-eco reset-check-eco vt-check-eco
+full-signoff-eco: pin-eco
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS)
+
+views-timing-eco: pin-eco
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_RESULTS=$(ECO_SIGNOFF_RESULTS) \
+		-o $(ECO_BUILD)/6_final.odb views-timing
+
+equiv-eco: pin-eco
+	tools/equiv.sh $(ECO_BUILD)/6_final.v
+
+scan-check-eco: pin-eco
+	tools/scan_shift.sh $(ECO_BUILD)/6_final.v
+
+reset-check-eco: pin-eco
+	tools/xsim.sh $(ECO_BUILD)/6_final.v
+
+vt-check-eco: pin-eco
+	$(PYTHON) checks/vt_mix.py $(ECO_BUILD)/6_final.def
 
 # Protocol models of the alignment buffer, outside CI
 .PHONY: model
