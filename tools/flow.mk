@@ -126,10 +126,14 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/view
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_func.sdc
+# Each model is written as $(BUILD)/views_CORNER_model.lib, whose clock-to-output
+# and clock tree arcs lack the derates, and flow/model_derate.py adds them.
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl \
+		constraints/$(DESIGN)_func.sdc flow/model_derate.py
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
+	$(PYTHON) flow/model_derate.py --model $(BUILD)/views_$*_model.lib --sdc constraints/$(DESIGN)_func.sdc --output $@
 
 # The abstract against the routed layout, and read back beside a stand-in
 # receiver in the notch. make lef-check runs both after the pin check.
