@@ -218,21 +218,26 @@ views-timing: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).txt $(VI
 		--views $(VIEWS) --results $(VIEWS_TIMING)
 
 # Bad inputs that the comparison must refuse, made from the run above by
-# tests/cases/views_timing/run_cases.py. The wrong-corner case times the fast
-# model in the slow sessions.
+# tests/cases/views_timing/run_cases.py. Two cases time another model in the
+# slow sessions: the fast model, and the slow model as written, before its
+# clock-to-output arcs got the derates.
 VIEWS_CASES = $(BUILD)/views_timing_cases
+VIEWS_CASE_MODELS = wrong_corner:$(VIEWS)/$(DESIGN)_fast.lib no_output_derate:$(BUILD)/views_slow_model.lib
 
 .PHONY: views-timing-cases
 views-timing-cases: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).txt $(VIEWS_TIMING)/model_$(run).txt)
-	mkdir -p $(VIEWS_CASES)/wrong_corner
-	for mode in $(VIEW_MODES); do \
-		VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_MODEL=$(VIEWS)/$(DESIGN)_fast.lib \
-			CHIP_WRAPPER=$(VIEWS_TIMING)/$(DESIGN)_chip.v CHIP_SDC=checks/chip_$$mode.sdc \
-			REFERENCE_RESULTS=$(VIEWS_TIMING)/views_$${mode}_slow.txt \
-			$(STA_RUN) checks/model_timing.tcl > $(VIEWS_CASES)/wrong_corner/model_$${mode}_slow.log 2>&1 \
-			|| exit 1; \
-		grep '^model: ' $(VIEWS_CASES)/wrong_corner/model_$${mode}_slow.log \
-			> $(VIEWS_CASES)/wrong_corner/model_$${mode}_slow.txt || exit 1; \
+	for entry in $(VIEWS_CASE_MODELS); do \
+		name=$${entry%%:*}; model=$${entry#*:}; \
+		mkdir -p $(VIEWS_CASES)/$$name || exit 1; \
+		for mode in $(VIEW_MODES); do \
+			VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_MODEL=$$model \
+				CHIP_WRAPPER=$(VIEWS_TIMING)/$(DESIGN)_chip.v CHIP_SDC=checks/chip_$$mode.sdc \
+				REFERENCE_RESULTS=$(VIEWS_TIMING)/views_$${mode}_slow.txt \
+				$(STA_RUN) checks/model_timing.tcl > $(VIEWS_CASES)/$$name/model_$${mode}_slow.log 2>&1 \
+				|| exit 1; \
+			grep '^model: ' $(VIEWS_CASES)/$$name/model_$${mode}_slow.log \
+				> $(VIEWS_CASES)/$$name/model_$${mode}_slow.txt || exit 1; \
+		done; \
 	done
 	$(PYTHON) tests/cases/views_timing/run_cases.py --report $(SIGNOFF_RESULTS)/report.json \
 		--timing $(SIGNOFF_RESULTS)/timing --views $(VIEWS) --results $(VIEWS_TIMING) --cases $(VIEWS_CASES)

@@ -33,11 +33,8 @@ set_clock_uncertainty -hold 8 $core_clocks
 set_clock_uncertainty -setup 120 $fabric_clocks
 set_clock_uncertainty -hold 8 $fabric_clocks
 
-# Timing model
-# The model's checks carry the block's 5% variation and its clock-to-output
-# arcs do not, so those arcs get it here, as every cell of the flat block does.
-set_timing_derate -cell_delay -early 0.95 [get_cells block]
-set_timing_derate -cell_delay -late 1.05 [get_cells block]
+# The model's arcs carry the block's own derates, so the block instance gets
+# none here, as the integration notes ask of the chip.
 
 # Test controls
 set_case_analysis 1 [get_ports scan_en]

@@ -772,13 +772,49 @@ Timing views
 ~~~~~~~~~~~~
 
 Each corner's Liberty model serves both modes, because the shift mode times the
-same port registers and differs only in the chip's own budgets and loads. The
-model's setup and hold arcs carry the block's 5% derates, but its
-clock-to-output arcs do not. The chip must derate the block instance's cell
-delays by 5% early and late (``set_timing_derate -cell_delay`` on the instance)
-and leave its checks as they are. Arcs through the SRAMs come from their
-typical-only views, so they are estimates at every corner, as each model's
-header says.
+same port registers and differs only in the chip's own budgets and loads. Arcs
+through the SRAMs come from their typical-only views, so they are estimates at
+every corner, as each model's header says.
+
+Every arc of a model carries the block's on-chip variation as sign-off applies
+it, 0.95 early and 1.05 late on cells and wires. A setup arc holds the late data
+path against the early clock path, and a hold arc the reverse. Each output has
+two clock-to-output arcs from its clock. The one with an ``sdf_cond`` holds the
+early delay, which serves hold, and the other holds the late delay, which serves
+setup. The chip must therefore apply no derate of its own to the block instance,
+neither to its delays nor to its checks. A chip that derates its cells globally
+sets the instance's own factors to 1, which in OpenSTA take precedence over the
+global ones (``mpu_inst`` stands for the chip's instance):
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells mpu_inst]
+   set_timing_derate -late -cell_delay 1.0 [get_cells mpu_inst]
+   set_timing_derate -early -cell_check 1.0 [get_cells mpu_inst]
+   set_timing_derate -late -cell_check 1.0 [get_cells mpu_inst]
+
+The chip's own wires up to the block's pins keep the chip's derates. We timed
+the models once that way, with 5% on every cell, wire and check of the chip view
+and the instance set to 1, and every port group stayed within 0.66 ps of the
+flat netlist.
+
+The layout tool writes the derates into the setup and hold arcs, the minimum
+period and the minimum pulse width, but its clock-to-output arcs and clock tree
+paths come out the same with and without them. ``flow/model_derate.py``
+therefore scales those arcs by the design-wide factors of the block's
+constraints, the early ones by 0.95 and the late ones by 1.05. At SS that makes
+the late arcs about 23 ps longer (10 to 38 ps across the tables). One factor is
+exact here because every cell and wire on these paths gets the same one, and no
+output path passes through an SRAM, which is derated by 10%. ``flow/views.tcl``
+stops if one ever does. The clock tree paths (``min_clock_tree_path`` and
+``max_clock_tree_path``) get the early and the late factor in the same way. For
+balancing, take the mean latencies of `Clocks`_, which lie between the two.
+
+The other way round, a model with no derate at all and the chip derating the
+instance, cannot give sign-off's figures. A setup arc adds a late data path to
+an early clock path, and no single factor on the finished check restores both.
+Timed that way, the models came out up to 27.6 ps optimistic at SS on the link
+inputs, and still 26.6 ps with the instance's checks derated as well.
 
 The port budgets count from a reference register near the mean clock arrival,
 named in the SDC of each mode. OpenSTA takes that register's late arrival for
@@ -813,6 +849,11 @@ FF files but for the date line. ``make views-timing`` times the netlist with the
 SPEF and each mode's SDC, and each model in a chip-level view of its ports
 (``checks/chip_func.sdc``, ``checks/chip_shift.sdc``), in OpenSTA alone, and
 compares them with the whole sign-off run (``runs/2026-12-20_views_timing.rst``).
+The chip view applies no derate to the model. On release 1.0's layout every port
+group of both modes agrees with sign-off within 1.40 ps at every corner, and
+with the flat netlist within 0.63 ps. A model whose clock-to-output arcs lack
+the derates is refused, because its output slack comes out up to 24.7 ps too
+large (``runs/2026-12-20_model_derates.rst``).
 
 What was not measured
 ---------------------

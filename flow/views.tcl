@@ -43,7 +43,22 @@ switch -- $view {
         read_spef $views_dir/$design.spef
         set ::clock_tree_built 1
         read_sdc $model_sdc
-        set model $views_dir/${design}_$view.lib
+
+        # No SRAM on a clocked output path
+        # The writer leaves the derates out of the clock-to-output arcs, and
+        # flow/model_derate.py puts the design-wide factor back into them. An
+        # SRAM on such a path would need its own, twice as large.
+        set srams [get_cells -filter "ref_name =~ fakeram7_*" *]
+        set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+        if {![llength $sram_outputs]} {
+            error "views: no SRAM outputs found"
+        }
+        if {[llength [find_timing_paths -through $sram_outputs -to [all_outputs] -unconstrained]]} {
+            error "views: a path from an SRAM reaches an output, so its arcs cannot take the design-wide derate"
+        }
+
+        # The model as written, before flow/model_derate.py
+        set model $results_dir/views_${view}_model.lib
         write_timing_model -library_name ${design}_$view -cell_name $design $model
 
         # SRAM caveat in the library header

@@ -179,3 +179,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass
      - 85,191
      - 12,635
+   * - Timing models with the derates in every arc, on release 1.0's layout (`record <2026-12-20_model_derates.rst>`__)
+     - after ea85ca1
+     - views
+     - +27.4 (sign-off, slack only)
+     -
+     - +8.2 (sign-off, slack only)
+     -
+     -
+     - 85,191
+     -

@@ -36,7 +36,8 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--results", required=True, help="figures of the good run")
-    parser.add_argument("--cases", required=True, help="folder for the cases; wrong_corner/ holds its model runs")
+    parser.add_argument("--cases", required=True,
+                        help="folder for the cases; wrong_corner/ and no_output_derate/ hold their model runs")
     arguments = parser.parse_args()
     report = Path(arguments.report)
     views = Path(arguments.views)
@@ -44,11 +45,11 @@ def main():
     cases = Path(arguments.cases)
 
     # Each case: corner compared, what the comparison must say, and how the input is spoiled
-    def wrong_corner(folder):
-        # The fast model in the slow sessions, timed by the Makefile beforehand
+    def timed_model(folder):
+        # Another model in the slow sessions, timed by the Makefile beforehand
         runs = sorted(folder.glob("model_*_slow.txt"))
         if len(runs) != 2:
-            raise FileNotFoundError(f"{folder} lacks the two slow sessions of the fast model")
+            raise FileNotFoundError(f"{folder} lacks the two slow sessions of its model")
         saved = {path.name: path.read_text() for path in runs}
         copy_results(good, folder)
         for name, text in saved.items():
@@ -92,7 +93,8 @@ def main():
         return report, views
 
     table = [
-        ("wrong_corner", "slow", "ps, flat netlist", wrong_corner),
+        ("wrong_corner", "slow", "ps, flat netlist", timed_model),
+        ("no_output_derate", "slow", "clk_core output setup: model", timed_model),
         ("shifted_figure", "fast", "func fast hold: views", shifted_figure),
         ("missing_figure", "typical", "no figure clock_arrival_ahb_hclk_shift_TT_ns", missing_figure),
         ("no_caveat", "slow", "mpu_slow.lib does not state", no_caveat),
@@ -103,7 +105,7 @@ def main():
     refused = 0
     for name, corner, expected, spoil in table:
         folder = cases / name
-        if name != "wrong_corner" and folder.exists():
+        if spoil is not timed_model and folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True, exist_ok=True)
         try:
