@@ -36,12 +36,14 @@ ECO_BUILD := build/$(DESIGN)_pin_eco
 ECO_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(ECO_BUILD) RELEASE_DIR=$(BUILD) \
 	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(INPUTS)/pin_eco.sum: $(BUILD)/6_final.odb $(FLOW_SETTINGS) eco/pin_eco.tcl
 $(ECO_BUILD)/6_final.odb: $(INPUTS)/pin_eco.sum
 	mkdir -p $(ECO_BUILD)/logs
 	$(ECO_RUN) -log $(ECO_BUILD)/logs/pin_eco.log eco/pin_eco.tcl > /dev/null \
 		|| (tail -20 $(ECO_BUILD)/logs/pin_eco.log; exit 1)
 	grep '^pin_eco:' $(ECO_BUILD)/logs/pin_eco.log
+endif
 
 pin-eco: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \

@@ -362,3 +362,87 @@ power totals and densities add up.
      - Corrected.
      - ``runs/2026-12-20_ir_drop.rst`` (tightest area from (132.2, 46.7) to
        (134.5, 49.0) um).
+
+Review of the pin ECO and the model derates
+-------------------------------------------
+
+Release 1.1 carries the 289 link pins out to the notch edges by a metal-only ECO,
+pulls the M4 and M5 notch obstructions back by 0.072 um, and gives the Liberty
+models the block's derates on every arc (``runs/2026-12-20_pin_eco.rst``,
+``runs/2026-12-20_model_derates.rst``). A reviewer who had only the requirements
+and a description of the change worked it through against the kit's rules. Checked
+and found sound in the same review: pin width, length and area, the 0.072 um from
+each pin end to the obstruction, end-of-line, end-to-end and keep-out rules at the
+edge, the inner corner where M4 and M5 pins meet on different layers, tip-to-tip
+and parallel-run spacing to the block's own wires, antennas (the kit has no
+antenna rules) and the input budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 27 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by, result
+   * - R5-1
+     - high
+     - The notch is 87.48 um high, 1822.5 M4 pitches, so a receiver with the kit's
+       track offset at the notch corner has its M4 tracks 0.024 um off the block's.
+       Facing pins then touch only at a corner, which the kit's deck flags
+       (M4.AUX.3) and the chip's router takes as connected.
+     - The integration notes give the receiver's pin positions in its own
+       coordinates: M4 pin centres at 0.036 um modulo 0.048 um from its lower
+       edge, M5 pin centres at 0.012 um modulo 0.048 um from its left edge, so the
+       receiver's M4 tracks must be laid out with that offset.
+     - ``make lef-check-eco``: the stand-in receiver's pins lie on the block's
+       tracks, and both routers route every link net with no violation.
+   * - R5-2
+     - high
+     - The abstract writer copies every obstruction of the block into the LEF, the
+       notch's included, so the receiver would sit under the block's obstructions.
+     - None needed. ``flow/abstract_lef.py`` redraws the obstructions over the L
+       only, as in release 1.0.
+     - ``make lef-check-eco``: no stand-in shape overlaps a block obstruction.
+   * - R5-3
+     - medium
+     - A pin pitch of about 0.59 um (12 tracks) does not fit the lower edge: 144
+       pins need 82.4 um of the 74.52 um edge.
+     - None needed in the design. The lower edge's pins are 10 or 11 tracks apart,
+       and the pin tables of ``doc/integration.rst`` and the abstract give each
+       pin's place. The figure came from the change's description only.
+     - ``make lef-check-eco`` (pins against the DEF).
+   * - R5-4
+     - low
+     - ``link_bc0`` described at y = 87.98 um, between two M4 tracks.
+     - None needed. The pin is on the track at y = 87.996 um, as the integration
+       notes give it.
+     - ``make lef-check-eco`` (pins against the DEF).
+   * - R5-5
+     - high
+     - One Liberty value per arc cannot serve hold with 0.95 and setup with 1.05,
+       and no factor on a finished check gives sign-off's late data against early
+       clock.
+     - The writer gives each output two clock-to-output arcs, an early and a late
+       one, and ``flow/model_derate.py`` scales each by its own factor. The checks
+       already carry the derates. The chip derates the instance by nothing.
+     - ``make views-timing``: every port group within 1.40 ps of sign-off;
+       ``make views-timing-cases`` refuses a model without the output derates. A
+       chip timer that does not read two parallel arcs as early and late would need
+       split libraries, which are not delivered.
+   * - R5-6
+     - medium
+     - The port registers are promised within 30 ps of the mean arrival, while
+       sign-off applies 35.6 ps, and the abutted two-pin link nets leave the chip no
+       room to repair hold on them.
+     - None needed in the design. Sign-off measures 11.4 ps, and the link inputs
+       keep +10.4 ps of hold at FF with a zero-length net. The integration notes ask
+       the chip to keep each link net as a direct connection without buffers.
+     - Sign-off run of the ECO (port skew 11.4 ps; link hold +10.4 ps at FF).
+   * - R5-7
+     - low
+     - The frozen table leaves M4 and M5 wires free, though the ECO changes none.
+     - Kept as the change asks, because the pins themselves are on M4 and M5. The
+       frozen check counts no rerouted net.
+     - Sign-off run of the ECO (frozen 18 of 18, nets_rerouted 0).
