@@ -119,7 +119,7 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl fl
 	VIEW=abstract $(LAYOUT_RUN) -log $(LOGS)/views_abstract.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_abstract.log; exit 1)
 	$(PYTHON) flow/abstract_lef.py --box $(BUILD)/views_abstract_box.lef \
-		--tech $(PLATFORM)/asap7_tech_7m.lef --output $@
+		--tech $(PLATFORM)/asap7_tech_7m.lef $(ABSTRACT_OPTIONS) --output $@
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc
 	mkdir -p $(LOGS) $(VIEWS)
@@ -149,13 +149,42 @@ lef-layout: $(ABSTRACT) $(BUILD)/6_final.odb checks/abstract_layout.tcl
 		status=$$?; grep -E '^(layout:|PASS|FAIL|Error)' $(LEF_CHECK)/layout.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS' $(LEF_CHECK)/layout.log
 
-lef-notch: $(ABSTRACT) $(RECEIVER) checks/abstract_notch.tcl tools/check_hooks.tcl
+# The notch test: laypnr builds the test top and writes it as DEF, then each
+# router of NOTCH_ROUTERS routes it in a session of its own, and laypnr reads
+# each result back for its markers, unrouted nets and opens. OpenROAD cannot
+# read laypnr's database, so it gets the test top as LEF and DEF. Every router
+# runs even when the test top has failed, so that the log shows them all.
+NOTCH_ROUTERS ?= layout
+OPENROAD ?= openroad
+NOTCH_ENV = ABSTRACT=$(ABSTRACT) RECEIVER=$(RECEIVER) CHECK_DIR=$(LEF_CHECK)
+notch_router = $(if $(filter openroad,$(1)),PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) \
+	taskset -c $(LAYOUT_CPUS) $(OPENROAD) -no_splash -threads $(LAYOUT_THREADS) -exit,$(LAYOUT_RUN))
+
+lef-notch: $(ABSTRACT) $(RECEIVER) checks/abstract_notch.tcl checks/notch_route.tcl checks/notch_wiring.tcl \
+		tools/check_hooks.tcl
 	mkdir -p $(LEF_CHECK)
-	rm -f $(LEF_CHECK)/notch.log $(LEF_CHECK)/route_drc.rpt $(LEF_CHECK)/check_placement.rpt
-	ABSTRACT=$(ABSTRACT) RECEIVER=$(RECEIVER) CHECK_DIR=$(LEF_CHECK) \
-		$(LAYOUT_RUN) -log $(LEF_CHECK)/notch.log checks/abstract_notch.tcl > /dev/null; \
-		status=$$?; grep -E '^(notch:|PASS|FAIL|Error)' $(LEF_CHECK)/notch.log; \
-		[ $$status -eq 0 ] && grep -q '^PASS' $(LEF_CHECK)/notch.log
+	rm -rf $(LEF_CHECK)/notch.log $(LEF_CHECK)/notch_top.def $(LEF_CHECK)/check_placement.rpt \
+		$(addprefix $(LEF_CHECK)/,$(NOTCH_ROUTERS))
+	@status=0; \
+	$(NOTCH_ENV) $(LAYOUT_RUN) -log $(LEF_CHECK)/notch.log checks/abstract_notch.tcl > /dev/null; \
+	grep -E '^(notch:|PASS|FAIL|Error)' $(LEF_CHECK)/notch.log; \
+	grep -q '^PASS' $(LEF_CHECK)/notch.log || status=1; \
+	$(foreach router,$(NOTCH_ROUTERS),\
+	mkdir -p $(LEF_CHECK)/$(router); \
+	$(NOTCH_ENV) NOTCH_ROUTER=$(router) $(call notch_router,$(router)) -log $(LEF_CHECK)/$(router)/route.log \
+		checks/notch_route.tcl > /dev/null; \
+	grep -E '^(route:|FAIL|Error|\[ERROR)' $(LEF_CHECK)/$(router)/route.log; \
+	if [ -f $(LEF_CHECK)/$(router)/routed.def ]; then \
+		$(NOTCH_ENV) NOTCH_ROUTER=$(router) $(LAYOUT_RUN) -log $(LEF_CHECK)/$(router)/wiring.log \
+			checks/notch_wiring.tcl > /dev/null; \
+		grep -E '^(wiring:|PASS|FAIL)' $(LEF_CHECK)/$(router)/wiring.log \
+			|| echo "FAIL notch routing by $(router): no verdict in $(LEF_CHECK)/$(router)/wiring.log"; \
+	else \
+		grep -q '^FAIL' $(LEF_CHECK)/$(router)/route.log \
+			|| echo "FAIL notch routing by $(router): no routed DEF in $(LEF_CHECK)/$(router)"; \
+	fi; \
+	grep -qs '^PASS' $(LEF_CHECK)/$(router)/wiring.log || status=1; ) \
+	exit $$status
 
 # The README's picture is a small copy of the final one
 IMAGE ?= magick
