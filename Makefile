@@ -45,6 +45,11 @@ $(ECO_BUILD)/6_final.odb: $(INPUTS)/pin_eco.sum
 	grep '^pin_eco:' $(ECO_BUILD)/logs/pin_eco.log
 endif
 
+# OpenROAD's router needs 0.048 um open behind the inner end of an M4 pin on
+# the edge, the reach of the layer's end-of-line keep-out. Release 1.0's
+# abstract keeps the layer's spacing there, as it was handed off.
+$(ECO_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
+
 pin-eco: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
 		$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(ECO_BUILD)/%)

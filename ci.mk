@@ -145,22 +145,42 @@ lef-pins: $(ABSTRACT) $(BUILD)/6_final.odb checks/abstract_pins.py
 
 lef-check: lef-pins lef-layout lef-notch
 
+# Release 1.1: the stand-in fills the notch and faces every link pin of the
+# final DEF on its layer and track, and both routers route the test top
+$(BUILD)/link_receiver.lef: $(BUILD)/6_final.def tests/cases/link_receiver.py
+	$(PYTHON) tests/cases/link_receiver.py --gap 0 --facing $(BUILD)/6_final.def --output $@
+
+.PHONY: lef-check-eco
+lef-check-eco:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
+		RECEIVER=$(ECO_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
+
 # Faulty inputs that lef-check must reject, outside CI: the whole-box abstract
 # of the old flow, a moved pin, slots three spacings wide, which
-# uncover wires of the block, and a stand-in that reaches into the L
+# uncover wires of the block, and a stand-in that reaches into the L. Release
+# 1.1's abstract with a link pin moved off its track, or pulled back from the
+# notch edge, must fail the notch test beside the stand-in that abuts the block.
+# Each case is name:build:abstract:stand-in:routers.
 LEF_CASES = $(BUILD)/lef_cases
-LEF_BAD_CASES = box:$(LEF_CASES)/box.lef:$(RECEIVER) \
-	moved_pin:$(LEF_CASES)/moved_pin.lef:$(RECEIVER) \
-	wide_slots:$(LEF_CASES)/wide_slots.lef:$(RECEIVER) \
-	oversize_receiver:$(ABSTRACT):$(LEF_CASES)/oversize_receiver.lef
+ECO_LEF_CASES = $(ECO_BUILD)/lef_cases
+LEF_BAD_CASES = box:$(BUILD):$(LEF_CASES)/box.lef:$(RECEIVER):layout \
+	moved_pin:$(BUILD):$(LEF_CASES)/moved_pin.lef:$(RECEIVER):layout \
+	wide_slots:$(BUILD):$(LEF_CASES)/wide_slots.lef:$(RECEIVER):layout \
+	oversize_receiver:$(BUILD):$(ABSTRACT):$(LEF_CASES)/oversize_receiver.lef:layout \
+	moved_pin_eco:$(ECO_BUILD):$(ECO_LEF_CASES)/moved_pin.lef:$(ECO_BUILD)/link_receiver.lef:layout \
+	pulled_back:$(ECO_BUILD):$(ECO_LEF_CASES)/pulled_back.lef:$(ECO_BUILD)/link_receiver.lef:layout,openroad
 
 .PHONY: lef-cases lef-check-bad
 lef-cases: $(VIEWS)/$(DESIGN).lef
-	mkdir -p $(LEF_CASES)
-	$(PYTHON) tests/cases/bad_abstracts.py --abstract $(VIEWS)/$(DESIGN).lef --out $(LEF_CASES)
+	mkdir -p $(LEF_CASES) $(ECO_LEF_CASES)
+	$(PYTHON) tests/cases/bad_abstracts.py --abstract $(VIEWS)/$(DESIGN).lef --out $(LEF_CASES) --cases box moved_pin
 	$(PYTHON) flow/abstract_lef.py --box $(BUILD)/views_abstract_box.lef --tech $(PLATFORM)/asap7_tech_7m.lef \
 		--slot-spacing 0.072 --output $(LEF_CASES)/wide_slots.lef
 	$(PYTHON) tests/cases/link_receiver.py --gap -1.08 --output $(LEF_CASES)/oversize_receiver.lef
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
+		$(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/link_receiver.lef
+	$(PYTHON) tests/cases/bad_abstracts.py --abstract $(ECO_BUILD)/views/$(DESIGN).lef --out $(ECO_LEF_CASES) \
+		--cases moved_pin pulled_back
 
 # The inner make takes the final layout as up to date, which lef-cases has made
 # it, so that it never walks the stages again.
@@ -168,13 +188,13 @@ lef-check-bad: lef-cases
 	@status=0; for entry in $(LEF_BAD_CASES); do \
 		set -- $$(echo $$entry | tr : ' '); \
 		echo "=== $$1"; \
-		if $(MAKE) -k --no-print-directory -o $(BUILD)/6_final.odb lef-check \
-				ABSTRACT=$$2 RECEIVER=$$3 LEF_CHECK=$(LEF_CASES)/$$1 > $(LEF_CASES)/$$1.log 2>&1; then \
+		if $(MAKE) -k --no-print-directory -o $$2/6_final.odb lef-check BUILD=$$2 ABSTRACT=$$3 RECEIVER=$$4 \
+				NOTCH_ROUTERS="$$(echo $$5 | tr , ' ')" LEF_CHECK=$$2/lef_cases/$$1 > $$2/lef_cases/$$1.log 2>&1; then \
 			echo "$$1: accepted by lef-check"; status=1; \
-		elif ! grep -q '^FAIL' $(LEF_CASES)/$$1.log; then \
-			echo "$$1: lef-check stopped without a verdict"; tail -5 $(LEF_CASES)/$$1.log; status=1; \
+		elif ! grep -q '^FAIL' $$2/lef_cases/$$1.log; then \
+			echo "$$1: lef-check stopped without a verdict"; tail -5 $$2/lef_cases/$$1.log; status=1; \
 		fi; \
-		grep -E '^(PASS|FAIL)' $(LEF_CASES)/$$1.log; \
+		grep -E '^(PASS|FAIL)' $$2/lef_cases/$$1.log; \
 	done; \
 	[ $$status -eq 0 ] && echo "PASS lef-check rejects every faulty case" || echo "FAIL lef-check-bad"; \
 	exit $$status

@@ -1,7 +1,6 @@
-# The mpu abstract read back beside a stand-in link receiver in the notch
+# Test top of the mpu abstract with a stand-in link receiver in the notch
 
 source flow/settings.tcl
-source tools/check_hooks.tcl
 set abstract $::env(ABSTRACT)
 set receiver_lef $::env(RECEIVER)
 set check_dir $::env(CHECK_DIR)
@@ -20,7 +19,9 @@ if {$mpu_master eq "NULL" || $receiver_master eq "NULL"} {
     exit 1
 }
 
-# Test top: the die is the bounding box of the L
+# Test top: the bounding box of the L with a margin on the left and bottom
+# The margin is a whole number of every layer's track pitch and of the rows
+# (8.64 um), so that the tracks of the top fall on the block's own.
 set outline [read_outline flow/floorplan.cfg]
 dict with outline {}
 set chip [odb::dbChip_create $db [$db getTech]]
@@ -30,7 +31,8 @@ set die_x [expr {round($die_width * $dbu)}]
 set die_y [expr {round($die_height * $dbu)}]
 set notch_x [expr {$die_x - round($notch_width * $dbu)}]
 set notch_y [expr {$die_y - round($notch_height * $dbu)}]
-$block setDieArea [odb::new_Rect 0 0 $die_x $die_y]
+set margin [expr {round(8.64 * $dbu)}]
+$block setDieArea [odb::new_Rect -$margin -$margin $die_x $die_y]
 source $tracks_tcl
 
 # Rows over the die, for the placement check only
@@ -40,13 +42,13 @@ foreach library [$db getLibs] {
         break
     }
 }
-set site_count [expr {$die_x / [$row_site getWidth]}]
-for {set row 0} {($row + 1) * [$row_site getHeight] <= $die_y} {incr row} {
-    odb::dbRow_create $block row_$row $row_site 0 [expr {$row * [$row_site getHeight]}] \
+set site_count [expr {($die_x + $margin) / [$row_site getWidth]}]
+for {set row 0} {($row + 1) * [$row_site getHeight] <= $die_y + $margin} {incr row} {
+    odb::dbRow_create $block row_$row $row_site -$margin [expr {$row * [$row_site getHeight] - $margin}] \
         [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL $site_count [$row_site getWidth]
 }
 
-# The block at the origin, the stand-in flush with the die's top right corner
+# The block at the origin, the stand-in flush with the top right corner
 set mpu [odb::dbInst_create $block $mpu_master u_mpu]
 $mpu setOrient R0
 $mpu setOrigin 0 0
@@ -71,6 +73,48 @@ foreach mterm [$receiver_master getMTerms] {
 }
 puts "notch: $nets nets from [$receiver_master getName] to $design"
 
+# A port of the top facing each other signal pin of the block
+# Each port is a pin length on the die's edge, on the block pin's layer and
+# track, so every pin on the left and bottom edges is reached from outside.
+set length [expr {round($pin_length * $dbu)}]
+set ports {left 0 bottom 0}
+foreach mterm [$mpu_master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] ne "SIGNAL" || [[$mpu findITerm $name] getNet] ne "NULL"} {
+        continue
+    }
+    set boxes [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]]
+    if {[llength $boxes] != 1} {
+        lappend failures "port $name of the block is not one rectangle"
+        continue
+    }
+    set box [lindex $boxes 0]
+    set layer [$box getTechLayer]
+    if {[$box xMin] == 0} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set half [expr {([$box yMax] - [$box yMin]) / 2}]
+        set shape [list -$margin [expr {$centre - $half}] [expr {$length - $margin}] [expr {$centre + $half}]]
+        dict incr ports left
+    } elseif {[$box yMin] == 0} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set half [expr {([$box xMax] - [$box xMin]) / 2}]
+        set shape [list [expr {$centre - $half}] -$margin [expr {$centre + $half}] [expr {$length - $margin}]]
+        dict incr ports bottom
+    } else {
+        lappend failures "port $name of the block is on neither the stand-in nor the left or bottom edge"
+        continue
+    }
+    set net [odb::dbNet_create $block $name]
+    [$mpu findITerm $name] connect $net
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType [expr {[$mterm getIoType] eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$shape
+    $bpin setPlacementStatus FIRM
+    incr nets
+}
+puts "notch: [dict get $ports left] ports facing the left edge, [dict get $ports bottom] facing the bottom edge, $nets nets in all"
+
 # Bounds of the stand-in
 set box [$receiver getBBox]
 set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -82,6 +126,60 @@ if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $die_x || [$box yMax] > 
 }
 if {[$box xMin] < $notch_x || [$box yMin] < $notch_y} {
     lappend failures "the stand-in reaches into the L"
+}
+
+# Link pins beside a stand-in that abuts the block
+# The chip's router must reach each link pin from the notch on its own layer
+# and track, so the pin has to end on the notch edge and face the stand-in's
+# pin of the same name. A stand-in off the notch is routed only.
+set abutting [expr {[$box xMin] == $notch_x && [$box yMin] == $notch_y}]
+set short 0
+set astray 0
+foreach mterm [$receiver_master getMTerms] {
+    set name [$mterm getName]
+    set ours [$mpu_master findMTerm $name]
+    if {!$abutting || $ours eq "NULL"} {
+        continue
+    }
+    set theirs [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$theirs getTechLayer] getName]
+    foreach pin [$ours getMPins] {
+        foreach shape [$pin getGeometry] {
+            if {$layer eq "M4"} {
+                set gap [expr {$notch_x - [$shape xMax]}]
+                set offset [expr {[$shape yMin] + [$shape yMax] - [$theirs yMin] - [$theirs yMax] - 2 * [$box yMin]}]
+            } else {
+                set gap [expr {$notch_y - [$shape yMax]}]
+                set offset [expr {[$shape xMin] + [$shape xMax] - [$theirs xMin] - [$theirs xMax] - 2 * [$box xMin]}]
+            }
+            if {$gap != 0} {
+                if {$short < 5} {
+                    puts [format "notch: %s ends %.3f um short of the notch edge" $name [expr {$gap / double($dbu)}]]
+                }
+                incr short
+            }
+            if {[[$shape getTechLayer] getName] ne $layer || $offset != 0} {
+                if {$astray < 5} {
+                    puts [format "notch: %s does not face its stand-in pin (%s, %.3f um across)" $name \
+                        [[$shape getTechLayer] getName] [expr {$offset / 2.0 / $dbu}]]
+                }
+                incr astray
+            }
+        }
+    }
+}
+set links [llength [$receiver_master getMTerms]]
+if {$abutting} {
+    puts "notch: stand-in abuts both inner edges, $short of $links link pins short of the edge, $astray not facing their stand-in pin"
+} else {
+    puts [format "notch: stand-in stands %.3f um off the upright edge and %.3f um off the lower one" \
+        [expr {([$box xMin] - $notch_x) / double($dbu)}] [expr {([$box yMin] - $notch_y) / double($dbu)}]]
+}
+if {$short > 0} {
+    lappend failures "$short of $links link pins end short of the notch edge that the stand-in abuts"
+}
+if {$astray > 0} {
+    lappend failures "$astray of $links link pins do not face their stand-in pin on its layer and track"
 }
 
 # Shapes of an instance by layer, in the top's coordinates
@@ -161,27 +259,8 @@ if {[catch {check_placement -verbose -report_file_name $check_dir/check_placemen
     puts "notch: placement check on bounding boxes, not counted: no fault"
 }
 
-# Route the link nets
-set_routing_layers -signal $signal_layers
-if {[catch {
-    global_route -verbose
-    detailed_route -output_drc $check_dir/route_drc.rpt
-} message]} {
-    lappend failures "the router stopped: $message"
-} else {
-    set violations [detailed_route_num_drvs]
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net getWire] eq "NULL"} {
-            incr unrouted
-        }
-    }
-    set wiring_faults [count_wiring_faults]
-    puts "notch: $violations router violations, $unrouted of $nets nets without wire, $wiring_faults wiring faults"
-    if {$violations > 0 || $unrouted > 0 || $wiring_faults > 0} {
-        lappend failures "the link nets do not route cleanly"
-    }
-}
+# The test top, unrouted, for each router
+write_def $check_dir/notch_top.def
 
 foreach failure $failures {
     puts "notch: $failure"

@@ -39,21 +39,28 @@ The hand-off abstract matches. It keeps the bounding box as the macro's size and
 puts the obstructions of M1 to M7 and of the Vt layers over the L only, so the notch
 is free for the receiver (`Abstract`_).
 
-The link pins stand 0.144 um back from the notch edges, so that the block's router
-could reach them without touching the notch obstruction. The M4 pins on the upright
-edge end at x = 148.896 um and the M5 pins on the horizontal edge at y = 87.336 um.
-The receiver's wires must reach that far into the L on the pin's own layer and track.
-The abstract leaves a slot open in front of each pin for that (`Abstract`_).
+From release 1.1 on, every link pin ends on the notch edge. The M4 pins on the
+upright edge span x = 148.704 to 149.040 um and the M5 pins on the horizontal edge
+y = 87.144 to 87.480 um, each on its track and in lane order. The receiver abuts the
+block along both edges and meets each pin from the notch on the pin's own layer and
+track, so none of its wires enters the L. The notch is 1822.5 M4 pitches high, so
+in the receiver's own coordinates, from the notch's inner corner, the M4 pin
+centres lie at 0.036 um modulo 0.048 um from its lower edge and the M5 pin centres
+at 0.012 um modulo 0.048 um from its left edge. The receiver's M4 tracks must be
+laid out with that offset. Release 1.0's pins stood 0.144 um back from the edges,
+and the receiver's wires had to reach them through slots in the abstract
+(`Abstract`_).
 
 Pins
 ----
 
-Every signal pin is a minimum-width stub 0.192 um long, on M4 on the upright edges
-and on M5 on the horizontal ones, centred on a track. No pin uses M6 or M7. The
-coordinates below are pin centres in um from the block's origin. Within a lane, each
-bus runs from its top bit down.
+Every signal pin is a minimum-width stub on M4 on the upright edges and on M5 on
+the horizontal ones, centred on a track. The pins are 0.192 um long, except the link
+pins of release 1.1, which are 0.336 um long and end on the notch edge. No pin uses
+M6 or M7. The coordinates below are pin centres in um from the block's origin. Within
+a lane, each bus runs from its top bit down.
 
-.. list-table:: Upright notch edge, x = 148.800, M4, from the top down
+.. list-table:: Upright notch edge, x = 148.872, M4, from the top down
    :header-rows: 1
 
    * - Lane
@@ -97,7 +104,7 @@ bus runs from its top bit down.
      - 87.996
      -
 
-.. list-table:: Horizontal notch edge, y = 87.240, M5, from the inner corner to the right
+.. list-table:: Horizontal notch edge, y = 87.312, M5, from the inner corner to the right
    :header-rows: 1
 
    * - Lane
@@ -645,10 +652,12 @@ they are empty cells in the GDS and must be replaced by the chip's SRAM layout.
    * - LEF abstract
      - ``mpu.lef``
      - none
-     - ``make lef-check``: pins equal to the final DEF, obstructions against the
-       routed layout, and a stand-in receiver in the notch routed with no
-       violation. ``make lef-check-bad`` shows four faulty copies failing
-       (``runs/2026-12-20_views_lef.rst``).
+     - ``make lef-check-eco`` (``make lef-check`` for release 1.0): pins equal
+       to the final DEF, obstructions against the routed layout, and a stand-in
+       receiver that fills the notch, routed to the block by the layout tool and
+       by OpenROAD with no violation. ``make lef-check-bad`` shows six faulty
+       copies failing (``runs/2026-12-20_views_lef.rst``,
+       ``runs/2026-12-20_pin_eco_notch.rst``).
    * - Liberty timing models
      - ``mpu_slow.lib``, ``mpu_typical.lib``, ``mpu_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
@@ -690,29 +699,41 @@ carries no shape at all, so the receiver's cells and wires can use it on every
 layer. The pins are those of the final layout, exactly as placed, with VDD and VSS
 on their M7 straps.
 
-A chip router reaches a signal pin through a slot in the obstruction of the pin's
-layer. The slot is the pin grown by the layer's spacing (0.024 um on M4 and M5) on
-every side and carried out to the outline, so a link pin, which stands 0.144 um
-inside the notch edge, gets a slot 0.072 um wide and 0.36 um deep. On M4 and M5
-the obstruction has a design-rule width of 0.024 um. Without it the router takes
-the obstruction as wide metal and keeps 0.072 um from it, and no wire fits in the
-slot. We do not widen the slots instead, because the block has wires of its own
-on the tracks beside some pins. Slots with 0.072 um beside each pin would uncover
-123 of their shapes. Supply pins get no slot, because the bumps reach them from
-the pad layer above M7. Cut layers are not obstructed, because the metal on both
+A chip router reaches a signal pin through an opening in the obstruction of the
+pin's layer. Every signal pin of release 1.1 ends on the outline, so nothing lies
+in front of it. The opening is the pin grown by the layer's spacing (0.024 um on M4
+and M5) on both sides and behind its inner end, and by 0.048 um behind the inner
+end of an M4 pin. OpenROAD's detailed router needs that on M4, which is the reach of
+the layer's end-of-line keep-out. With 0.024 um there it found no access point on
+the left edge pins (DRT-0073), and with the left edge mended it left Lef58EolKeepOut
+markers at the inner end of 62 link pins. On M5 the spacing is kept, because three
+VSS straps of the block end 0.072 um below link pins on the horizontal notch edge,
+and a deeper opening would come within the wide-metal spacing of their ends.
+
+On M4 and M5 the obstruction has a design-rule width of 0.024 um. Without it the
+router takes the obstruction as wide metal and keeps 0.072 um from it, and no wire
+fits beside the pin. We do not widen the openings instead, because the block has
+wires of its own on the tracks beside some pins. Even 0.025 um beside each pin would
+uncover 106 of their shapes. Supply pins get no opening, because the bumps reach them
+from the pad layer above M7. Cut layers are not obstructed, because the metal on both
 sides of every via is.
 
+Release 1.0's link pins stand 0.144 um inside the notch edge, so each of them gets a
+slot 0.072 um wide and 0.36 um deep, carried out to the outline. That abstract keeps
+the layer's spacing behind every pin and is rebuilt unchanged, because only the
+release 1.1 build passes ``--end-spacing M4=0.048`` to ``flow/abstract_lef.py``.
+
 The L is given as rectangles: two on each layer without pins, and 1,790 on M4
-and 273 on M5 around the slots. The OVERLAP layer cannot state it, because the
+and 273 on M5 around the openings. The OVERLAP layer cannot state it, because the
 kit's technology LEF has none. OpenROAD reads an OVERLAP shape in a macro as an
 undefined layer and then drops every obstruction of the macro. Placement checks
 (``check_placement``) still see the macro as its bounding box and report any
 block in the notch as an overlap, so the chip should judge the notch by routing
 checks, not by those.
 
-``make lef-check`` checks the abstract three ways, and ``make lef-check-bad``
-shows that it rejects faulty copies. ``make signoff`` runs the first, and CI runs
-neither.
+``make lef-check-eco`` checks release 1.1's abstract three ways, ``make lef-check``
+does the same for release 1.0, and ``make lef-check-bad`` shows that they reject
+faulty copies. ``make signoff`` runs the first two, and CI runs none of them.
 
 .. list-table::
    :header-rows: 1
@@ -724,26 +745,42 @@ neither.
        shape, and no shape of the abstract reaches into the notch.
    * - ``checks/abstract_layout.tcl``
      - Every wire, via, cell and SRAM shape of the routed layout within 1 um of
-       the outline is covered by an obstruction, or lies in the slot of a pin of
-       its own net, and no layer is open deeper inside.
+       the outline is covered by an obstruction, or lies in the opening of a pin
+       of its own net, and no layer is open deeper inside.
    * - ``checks/abstract_notch.tcl``
-     - A stand-in receiver (``tests/cases/link_receiver.lef``, the notch less
-       1.08 um on its inner edges, 289 link pins) placed in the notch touches no
-       shape of the abstract, and the router connects its pins to the block's
-       link pins with no violation and no open.
+     - In a test top with the block at the origin and a stand-in receiver in the
+       notch, no stand-in shape touches a shape of the abstract. Where the
+       stand-in abuts the block, every link pin ends on the notch edge and faces
+       the stand-in's pin of the same name on its layer and track.
+   * - ``checks/notch_route.tcl``, ``checks/notch_wiring.tcl``
+     - Each router connects all 1,195 signal pins of the block in the test top,
+       with no router violation, no net without wire and no open.
 
-The stand-in spreads its pins evenly along its own edges, so most wires must jog
-between its pins and ours. That routes cleanly with a gap of 1.08 um or 0.54 um,
-but not with the stand-in abutting the notch (54 violations), where only the
-0.144 um in front of our pins is left. A receiver that abuts the block should
-therefore face each of our link pins on the same track. We have not tried such a
-receiver.
+The test top is the bounding box of the L grown by 8.64 um to the left and below,
+which is a whole number of every layer's track pitch and of the rows, so the top's
+tracks fall on the block's. A port of the top on the die's edge faces each of the
+781 pins on the left edge and the 125 on the bottom edge, on the pin's layer and
+track. For release 1.1 the stand-in (``link_receiver.lef``, written into the build
+folder by ``tests/cases/link_receiver.py --gap 0 --facing 6_final.def``) fills the
+notch exactly, x = 149.04 to 223.56 um and y = 87.48 to 174.96 um. It has an
+output pin on the track of each link pin, in lane order. Its pins stand 0.192 um
+back from its own edge, with M4 and M5 open in between, as a block's pins often
+do. Each router must then draw every link across the shared edge, where pins that
+touched would be joined by abutment and leave nothing to route. The stand-in keeps
+its other layers 0.072 um (the wide-metal spacing) from the shared edges, because
+the abstract obstructs every layer up to them. With its obstructions on the edges,
+the layout tool marked the touching obstructions as 10 shorts. The receiver's own
+abstract must likewise keep its shapes, other than the link wires, that far from
+the notch edges.
 
-The detailed router of OpenROAD 26Q2 finds no access point in slots this narrow
-(DRT-0073). With 0.048 um beside each pin it routes them, but such slots would
-uncover 116 shapes of the block's wires. A chip that routes with it needs the
-abstract rebuilt with ``flow/abstract_lef.py --slot-spacing`` and its own check
-of those wires.
+The layout tool builds the test top and writes it as DEF. Then the layout tool and
+OpenROAD each route it in a session of their own, OpenROAD from the LEF and DEF
+because it cannot read the layout tool's database, and the layout tool reads each
+result back for its wiring check. Release 1.0 keeps its stand-in 1.08 um off the
+notch (``tests/cases/link_receiver.lef``) and only the layout tool's route, because
+its link pins stand back from the edge and fail the edge rule beside a stand-in that
+abuts them. OpenROAD still stops on that test top with DRT-0073 on a link pin in its
+slot (``runs/2026-12-20_pin_eco_notch.rst``).
 
 GDS
 ~~~

@@ -42,8 +42,12 @@ def microns(value):
     return f"{value / 1000:.3f}".rstrip("0").rstrip(".")
 
 
-def slot(box, spacing, width, height, notch_x, notch_y):
-    """A pin grown by the spacing and carried out to the nearest edge of the L."""
+def slot(box, spacing, end_spacing, width, height, notch_x, notch_y):
+    """A pin grown by the spacing and carried out to the nearest edge of the L.
+
+    A pin that already reaches the edge gets no slot in front of it. It is
+    grown by the spacing beside it and by the end spacing behind its inner end.
+    """
     x0, y0, x1, y1 = box
     edges = [(x0, "left"), (y0, "bottom")]
     if y1 <= notch_y:
@@ -55,6 +59,20 @@ def slot(box, spacing, width, height, notch_x, notch_y):
     if x0 >= notch_x:
         edges.append((notch_y - y1, "notch bottom"))
     distance, edge = min(edges)
+    if distance == 0:
+        if edge in ("left", "right", "notch left"):
+            y0, y1 = y0 - spacing, y1 + spacing
+        else:
+            x0, x1 = x0 - spacing, x1 + spacing
+        if edge == "left":
+            x1 += end_spacing
+        elif edge == "bottom":
+            y1 += end_spacing
+        elif edge in ("right", "notch left"):
+            x0 -= end_spacing
+        else:
+            y0 -= end_spacing
+        return distance, (max(x0, 0), max(y0, 0), min(x1, width), min(y1, height))
     x0, y0, x1, y1 = x0 - spacing, y0 - spacing, x1 + spacing, y1 + spacing
     if edge == "left":
         x0 = 0
@@ -116,8 +134,16 @@ def main():
     parser.add_argument("--tech", type=Path, required=True, help="technology LEF")
     parser.add_argument("--floorplan", type=Path, default=ROOT / "flow/floorplan.cfg")
     parser.add_argument("--slot-spacing", type=float, help="space beside each pin in its slot, in um; default the layer's spacing")
+    parser.add_argument("--end-spacing", action="append", default=[], metavar="LAYER=UM",
+                        help="space behind the inner end of a pin on the edge, on one layer (default the layer's spacing)")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
+    end_spacing = {}
+    for item in args.end_spacing:
+        found = re.fullmatch(r"(\w+)=([\d.]+)", item)
+        if not found:
+            sys.exit(f"abstract: --end-spacing {item} is not LAYER=UM")
+        end_spacing[found[1]] = round(float(found[2]) * 1000)
 
     shape = outline(args.floorplan)
     width, height = shape["die_width"], shape["die_height"]
@@ -171,16 +197,21 @@ def main():
     # Supply pins stay under the obstruction, because the chip reaches them
     # from above M7 and needs no way in on the pin layer.
     slots = {}
+    on_edge = 0
     for name, use, layer, box in pins:
         if use != "SIGNAL":
             continue
         if layer not in rules:
             sys.exit(f"abstract: no width and spacing for layer {layer} of pin {name} in {args.tech}")
         margin = rules[layer]["spacing"] if args.slot_spacing is None else round(args.slot_spacing * 1000)
-        distance, opening = slot(box, margin, width, height, notch_x, notch_y)
+        distance, opening = slot(box, margin, end_spacing.get(layer, margin), width, height, notch_x, notch_y)
         if distance > MAX_INSET:
             sys.exit(f"abstract: pin {name} stands {microns(distance)} um inside the outline")
+        on_edge += distance == 0
         slots.setdefault(layer, []).append(opening)
+    unused = sorted(set(end_spacing) - set(slots))
+    if unused:
+        sys.exit(f"abstract: --end-spacing names {', '.join(unused)}, where no signal pin lies")
 
     # On a layer with slots the obstruction counts as a minimum-width wire.
     # Taken as wide metal, it would ask for the wide spacing (0.072 um on M4)
@@ -197,13 +228,15 @@ def main():
         obstructions += [f"      RECT {' '.join(microns(value) for value in box)} ;" for box in boxes]
         counts.append(f"{layer} {len(boxes)}")
 
+    openings = sum(len(boxes) for boxes in slots.values())
     comments = 0
     while comments < len(lines) and lines[comments].startswith("#"):
         comments += 1
-    note = ["# Obstructions redrawn over the L outline by flow/abstract_lef.py, with a slot at each signal pin"]
+    kind = "a slot at" if openings > on_edge else "an opening around"
+    note = [f"# Obstructions redrawn over the L outline by flow/abstract_lef.py, with {kind} each signal pin"]
     text = lines[:comments] + note + lines[comments:start + 1] + obstructions + lines[end:]
     args.output.write_text("\n".join(text) + "\n")
-    print(f"abstract: {len(pins)} pin shapes, {sum(len(boxes) for boxes in slots.values())} slots, "
+    print(f"abstract: {len(pins)} pin shapes, {on_edge} signal pins on the edge, {openings - on_edge} in slots, "
           f"notch at x >= {microns(notch_x)} um, y >= {microns(notch_y)} um left open")
     print(f"abstract: rectangles by layer: {', '.join(counts)}")
 

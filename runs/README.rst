@@ -189,3 +189,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      -
      - 85,191
      -
+   * - Release 1.1 abstract beside a stand-in that fills the notch, both routers (`record <2026-12-20_pin_eco_notch.rst>`__)
+     - after 7d3c61b
+     - views and ``make lef-check-eco``
+     - layout unchanged
+     -
+     -
+     -
+     - 0 on 1,195 nets with each router
+     - 85,191
+     -
