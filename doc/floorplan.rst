@@ -154,9 +154,12 @@ Pins
 ----
 
 Pins on the upright edges are on M4 and those on the horizontal edges on M5,
-each on a track. M6 and M7 carry the power straps, so no pin uses them. Pins on
-the notch stand 0.144 um back from its obstructions. The block has 1,195 signal
-ports.
+each on a track. M6 and M7 carry the power straps, so no pin uses them. The flow
+places the pins on the notch 0.144 um back from its obstructions, so that its router
+reaches them without touching those. The pin ECO of release 1.1
+(``eco/pin_eco.tcl``) then carries each of them out to the notch edge and pulls the
+M4 and M5 obstructions back by 0.072 um (``runs/2026-12-20_pin_eco.rst``). The block
+has 1,195 signal ports.
 
 .. list-table::
    :header-rows: 1

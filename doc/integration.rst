@@ -6,10 +6,14 @@ The mpu block is delivered as a hard macro for the muon sector processor, one pe
 These notes give what the chip around it must provide, and what the chip gets at the
 block's edge.
 
-The figures come from the release build of commit 7a58932, whose layout is the one
-first built from commit 8dae788. Unless a table names another source, a figure is
-from the whole sign-off run of that release (``runs/2026-12-20_release.rst``). The rest were taken from the hand-off views that
-``make views`` builds from that same layout, with two scripts of ours.
+These notes describe release 1.1. Its layout is release 1.0's (commit 7a58932, first
+built from commit 8dae788) with the link pins carried out to the notch edges by a
+metal-only ECO, which changed no cell and no wire (``runs/2026-12-20_pin_eco.rst``).
+The figures come from the release build of release 1.1 (``runs/2026-12-20_release11.rst``).
+Unless a table names another source, a figure is from the whole sign-off run of the
+ECO's layout in that build, which gave every timing, power and drop figure of release
+1.0 again. The rest were taken from the hand-off views that ``make pin-eco`` builds
+from that same layout into ``build/mpu_pin_eco/views``, with two scripts of ours.
 ``flow/integration_tables.py`` prints the pin, strap, chain, power and port slack
 tables, and ``flow/clock_latency.tcl`` times the hand-off netlist and SPEF at one
 corner per session. The SRAMs have typical-only timing views and estimated powers, so
@@ -50,6 +54,12 @@ at 0.012 um modulo 0.048 um from its left edge. The receiver's M4 tracks must be
 laid out with that offset. Release 1.0's pins stood 0.144 um back from the edges,
 and the receiver's wires had to reach them through slots in the abstract
 (`Abstract`_).
+
+Each link net should run straight from the receiver's output to our pin, without a
+buffer of the chip's. The block's input budget already counts the receiver's
+launch (`Port budgets and margins`_), the link inputs keep +10.4 ps of hold at FF with a zero minimum
+input delay, and their port registers lie within 11.4 ps of the mean clock arrival,
+so the block needs no repair on these nets from the chip.
 
 Pins
 ----
@@ -613,14 +623,18 @@ After reset
 
 Once both resets have acted, ``prim_valid``, ``prim_crossing`` and ``prim_data`` are
 zero, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The reset check of the
-release (``tools/xsim.sh``, ``runs/2026-12-20_release.rst``) shows these control
-outputs known after reset, in a four-state simulation of the RTL.
+release (``make reset-check`` and ``make reset-check-eco``, ``tools/xsim.sh``) shows
+these outputs known after reset in a four-state simulation of the RTL and of the final
+netlist, with its scan flops, clock gates and clock trees and the SRAM models. Two
+copies of the netlist with the data input of the ``prim_valid`` or of an AHB state
+register left open fail it (``make reset-check-bad``).
 
 Two groups of outputs stay unknown. ``ahb_hrdata`` has no reset and is unknown until
 the first read completes. In the layout every ``scan_out[i]`` is driven by the last flop
 of chain i, not by the RTL's constant zero, so in functional use it follows that flop.
 We ran the reset check's stimulus once more on the final netlist with every output
-watched, which the committed check does not do. Besides ``ahb_hrdata``, it found
+watched, which the committed check does not do, because these outputs are data.
+Besides ``ahb_hrdata``, it found
 ``scan_out[1]`` to ``scan_out[12]`` and ``scan_out[15]`` unknown over the 140 core
 cycles that the check watches, because those chains end on flops without a reset.
 Only ``scan_out[0]``, ``[13]`` and ``[14]`` were known. The chip must not use
@@ -630,9 +644,10 @@ unknown.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout into
-``build/mpu/views``, and ``make gds`` the merged GDS as ``build/mpu/6_final.gds``.
-None of them is kept in the repository. The SRAMs have no layout in the kit, so
+``make pin-eco`` builds release 1.1's hand-off views from the ECO's layout into
+``build/mpu_pin_eco/views``, with the merged GDS as ``build/mpu_pin_eco/6_final.gds``.
+``make views`` and ``make gds`` build release 1.0's the same way into ``build/mpu``,
+by the same rules. None of them is kept in the repository. The SRAMs have no layout in the kit, so
 they are empty cells in the GDS and must be replaced by the chip's SRAM layout.
 
 .. list-table::
@@ -886,9 +901,10 @@ FF files but for the date line. ``make views-timing`` times the netlist with the
 SPEF and each mode's SDC, and each model in a chip-level view of its ports
 (``checks/chip_func.sdc``, ``checks/chip_shift.sdc``), in OpenSTA alone, and
 compares them with the whole sign-off run (``runs/2026-12-20_views_timing.rst``).
-The chip view applies no derate to the model. On release 1.0's layout every port
-group of both modes agrees with sign-off within 1.40 ps at every corner, and
-with the flat netlist within 0.63 ps. A model whose clock-to-output arcs lack
+The chip view applies no derate to the model. On release 1.0's layout and on the
+ECO's alike, every port group of both modes agrees with sign-off within 1.40 ps at
+every corner, and with the flat netlist within 0.63 ps, and the netlist with its
+SPEF and SDC within 1.55 ps. A model whose clock-to-output arcs lack
 the derates is refused, because its output slack comes out up to 24.7 ps too
 large (``runs/2026-12-20_model_derates.rst``).
 
@@ -900,15 +916,17 @@ What was not measured
 - How the supply current divides between the bumps, and the drop through the pads'
   vias and the chip's grid.
 - Sign-off at 20% more SRAM power. Only the grid plan covers it.
-- A receiver abutting the notch with its pins facing ours, and routing into the
-  abstract's slots with OpenROAD's detailed router (`Abstract`_).
+- A real receiver's abstract beside ours. The notch test uses a stand-in made from
+  our DEF (`Abstract`_).
+- A chip timer other than OpenSTA reading the models' two clock-to-output arcs of
+  each output as early and late (`Timing views`_).
 - Sign-off's DRC and LVS on a GDS with the SRAM abstracts drawn, beyond the trial
   of ``runs/2026-12-20_views_gds.rst``.
 - Capture at speed, a duty cycle other than 50%, and clock edges slower than the BUFx4
   drive at the clock pins.
-- Unknown outputs on the netlist after reset, beyond the one simulation described in
-  `After reset`_. The committed reset check runs on the RTL and watches the control
-  outputs only.
+- Unknown data outputs on the netlist after reset, beyond the one simulation
+  described in `After reset`_. The committed reset check watches the control and
+  primitive outputs only.
 
 The tables of pins, supply straps, chains, power by unit, register latency and port
 slack are printed by ``flow/integration_tables.py``, and the SRAM and clock gate
@@ -916,6 +934,7 @@ latencies by ``flow/clock_latency.tcl``, one corner and mode per session:
 
 .. code-block:: sh
 
-   python3 flow/integration_tables.py
-   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu CORNER=slow MODE=func \
+   python3 flow/integration_tables.py --views build/mpu_pin_eco/views \
+       --def build/mpu_pin_eco/6_final.def --signoff build/signoff/mpu_pin_eco
+   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu_pin_eco CORNER=slow MODE=func \
        sta -no_splash -exit flow/clock_latency.tcl

@@ -195,7 +195,10 @@ Other checks
    * - Scan shift through every chain (``make scan-check``)
      - PASS, 16 chains and 14,051 flops on the final netlist, no mismatch
    * - Four-state reset simulation (``make reset-check``)
-     - PASS on the RTL, no control output unknown after reset
+     - PASS on the RTL and on the final netlist, no control or primitive output
+       unknown after reset. ``make reset-check-bad`` shows two netlists with a
+       control register's data input open failing it (``prim_valid``, and
+       ``ahb_hreadyout`` with ``ahb_hresp``)
    * - Equivalence of the final netlist with the RTL (``make equiv``)
      - PASS
    * - Sign-off RTL check
