@@ -179,8 +179,18 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass
      - 85,191
      - 12,635
+   * - Pin ECO: link pins carried out to the notch edges (`record <2026-12-20_pin_eco.rst>`__)
+     - ea85ca1
+     - ECO and its sign-off run, all passed but the record (no row yet)
+     - +27.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     -
+     - 0 router markers along the notch edges (294 and 292 with the obstructions flush)
+     - 85,191
+     - 12,635
    * - Timing models with the derates in every arc, on release 1.0's layout (`record <2026-12-20_model_derates.rst>`__)
-     - after ea85ca1
+     - 71d8107
      - views
      - +27.4 (sign-off, slack only)
      -
@@ -190,7 +200,7 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 85,191
      -
    * - Release 1.1 abstract beside a stand-in that fills the notch, both routers (`record <2026-12-20_pin_eco_notch.rst>`__)
-     - after 7d3c61b
+     - 2b4d491
      - views and ``make lef-check-eco``
      - layout unchanged
      -
