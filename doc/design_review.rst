@@ -439,10 +439,10 @@ antenna rules) and the input budget.
      - None needed in the design. Sign-off measures 11.4 ps, and the link inputs
        keep +10.4 ps of hold at FF with a zero-length net. The integration notes ask
        the chip to keep each link net as a direct connection without buffers.
-     - Sign-off run of the ECO (port skew 11.4 ps; link hold +10.4 ps at FF).
+     - Release 1.1 sign-off run of the ECO (``runs/2026-12-20_release11.rst``: port skew 11.4 ps; link hold +10.4 ps at FF).
    * - R5-7
      - low
      - The frozen table leaves M4 and M5 wires free, though the ECO changes none.
      - Kept as the change asks, because the pins themselves are on M4 and M5. The
        frozen check counts no rerouted net.
-     - Sign-off run of the ECO (frozen 18 of 18, nets_rerouted 0).
+     - Release 1.1 sign-off run of the ECO (``runs/2026-12-20_release11.rst``: frozen 18 of 18, nets_rerouted 0).

@@ -209,3 +209,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 on 1,195 nets with each router
      - 85,191
      -
+   * - Release 1.1: ``make signoff`` from a clean checkout on both layouts, then ``--release`` on the ECO's (`record <2026-12-20_release11.rst>`__)
+     - 2b4d491
+     - sign-off, SIGNOFF PASS on both layouts and with ``--release``; views checked
+     - +27.4 (sign-off, both layouts)
+     - 0
+     - +8.2 (sign-off, both layouts)
+     -
+     - 0 router markers; DRC and LVS pass; notch test 0 with each router
+     - 85,191
+     - 12,635

@@ -17,3 +17,21 @@ mpu,setup_slack_ns,0.027381
 mpu,synth_cells,74237
 mpu,timed_endpoints,59665
 mpu,wire_length_um,704192
+mpu_pin_eco,bench_cancel_sort_latency_cycles,12
+mpu_pin_eco,bench_crossing_cycles,35
+mpu_pin_eco,bench_segments_per_crossing,128
+mpu_pin_eco,bench_traffic_begin_ns,4169
+mpu_pin_eco,bench_traffic_end_ns,5428
+mpu_pin_eco,cell_area_um2,12635.3
+mpu_pin_eco,core_area_um2,38257.9
+mpu_pin_eco,die_area_um2,39114.1
+mpu_pin_eco,excepted_endpoints,5970
+mpu_pin_eco,exceptions,16
+mpu_pin_eco,hold_slack_ns,0.008238
+mpu_pin_eco,max_delays_ns,0.7127
+mpu_pin_eco,period_ns,0.7127
+mpu_pin_eco,power_mw,155.881
+mpu_pin_eco,setup_slack_ns,0.027381
+mpu_pin_eco,synth_cells,74237
+mpu_pin_eco,timed_endpoints,59665
+mpu_pin_eco,wire_length_um,704192

@@ -13,13 +13,15 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 ## Targets and results
 
-Release 1.0 is commit 7a58932. Every figure below comes from the release run on it
-([runs/2026-12-20_release.rst](runs/2026-12-20_release.rst)): `make signoff` from a
-clean checkout with an empty `build/`, which rebuilt the layout from synthesis and
-gave SIGNOFF PASS, then `signoff run signoff/mpu.toml --release`, which passed too.
-Paths through the SRAMs, the power and the drop rest on the SRAMs' typical-only
-views and the specification's estimated SRAM powers, so those figures are
-estimates.
+Release 1.1 is commit 2b4d491. Its layout is release 1.0's with the 289 link pins
+carried out to the notch edges by a metal-only ECO (`eco/pin_eco.tcl`), which
+changed no cell and no wire. Every figure below comes from the release run on it
+([runs/2026-12-20_release11.rst](runs/2026-12-20_release11.rst)): `make signoff`
+from a clean checkout with an empty `build/`, which rebuilt release 1.0's layout from
+synthesis, applied the ECO and gave SIGNOFF PASS on both layouts, then
+`signoff run signoff/mpu_pin_eco.toml --release`, which passed too. Paths through
+the SRAMs, the power and the drop rest on the SRAMs' typical-only views and the
+specification's estimated SRAM powers, so those figures are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -27,6 +29,7 @@ estimates.
 | Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +8.2 ps at FF, +23.0 ps at SS |
 | Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +61.9 ps at SS) |
 | Port registers around the mean clock arrival | 30 ps (sign-off applies 35.6 ps) | 11.4 ps |
+| Link inputs, 250 ps input delay | setup and hold >= 0 | +77.3 ps setup at SS, +10.4 ps hold at FF |
 | Crossing throughput (bench) | 35 cycles | 35 |
 | Segments per crossing at full load (bench) | 128 | 128 |
 | Cancel-and-sort latency (bench) | 13 cycles | 12 |
@@ -35,6 +38,8 @@ estimates.
 | Placed instances | about 80,000 | 85,171 cells and 20 SRAMs (without fillers and taps) |
 | SLVT share of instances | at most 25% | 3.07% (`checks/vt_mix.py`) |
 | Static IR drop per rail | 3% | VDD 2.15% (15.0 mV), VSS 2.03% (14.2 mV) at 155.9 mW |
+| Link pins on the notch edges (ECO) | metal only | 289 pins end on the edge; 0 cells added, removed, resized or moved, 0 nets rerouted |
+| Abutting receiver (`make lef-check-eco`) | routes with any router | 1,195 nets, 0 violations and 0 unrouted with the layout tool and with OpenROAD |
 | Shapes on M8, M9, V7, V8, or in the notch | none | none (`make gds-check`) |
 | Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
 | Line and branch coverage | 90% | 99.8% and 99.2% |
@@ -43,10 +48,12 @@ estimates.
 
 ## Status
 
-**Signed off.** The release run gives SIGNOFF PASS for the whole `signoff run` on one
-layout, with `--release` too, and every project check of `make signoff` passes:
-the views (abstract, GDS, timing), floorplan, flow gate, equivalence, scan shift,
-reset and Vt mix. `signoff/pending` is empty, so no item is open there.
+**Signed off.** The release run gives SIGNOFF PASS for the whole `signoff run` on
+both layouts, release 1.0's (`signoff/mpu.toml`) and the ECO's
+(`signoff/mpu_pin_eco.toml`, with `--release` too), and every project check of
+`make signoff` passes on both: the views (abstract with the notch test, GDS,
+timing), floorplan, flow gate, equivalence, scan shift, reset on the RTL and the
+final netlist, and Vt mix. `signoff/pending` is empty, so no item is open there.
 
 The RTL is frozen at N = 4 candidates per station, and the outline was fixed from
 the frozen netlist at 56% utilization of the L: a 223.56 x 174.96 um die with a
@@ -61,11 +68,13 @@ Closed:
   met at SS, TT and FF in `func` and `shift`, DRC and LVS pass, and there is no
   shape above M7.
 - Static IR drop within 3% on both rails, with a 40 um bump array for each rail.
-- Post-route ECO stage (`make eco`).
-- Hand-off views: an abstract LEF over the L that leaves the notch free, checked
-  beside a stand-in receiver; a GDS with nothing in the notch or above M7; Liberty
-  models, netlist, SPEF and SDC that give sign-off's slack in OpenSTA alone.
-  doc/integration.rst holds what the chip needs.
+- Post-route ECO stage (`make eco`), and the pin ECO of release 1.1 (`make pin-eco`)
+  with its own frozen sign-off.
+- Hand-off views: an abstract LEF over the L with every link pin on the notch edge,
+  routed to an abutting stand-in receiver by two routers; a GDS with nothing in the
+  notch or above M7; Liberty models with the block's derates on every arc, netlist,
+  SPEF and SDC that give sign-off's slack in OpenSTA alone. doc/integration.rst
+  holds what the chip needs.
 
 Open (none of these is a sign-off item):
 - Placed instances are 6% above the 80,000 of the target. N = 4 is the smallest N
@@ -76,10 +85,42 @@ Open (none of these is a sign-off item):
 - 9 of 44,234 compare points of the RTL check (the event counters) rest on random
   cycles rather than a proof.
 
+## Release 1.1
+
+Commit 2b4d491. Verdict: SIGNOFF PASS on both layouts, and `--release` on the
+ECO's ([runs/2026-12-20_release11.rst](runs/2026-12-20_release11.rst)).
+
+What changed, and why:
+- The link pins end on the notch edges, so the receiver can abut the block and meet
+  every pin from the notch on its own layer and track. A metal-only ECO on release
+  1.0's final database lengthens each pin to the edge and pulls the M4 and M5 notch
+  obstructions back by 0.072 um; `make` still rebuilds release 1.0 byte for byte
+  ([runs/2026-12-20_pin_eco.rst](runs/2026-12-20_pin_eco.rst)).
+- The notch test places a stand-in receiver that fills the notch and faces each
+  link pin, and routes all 1,195 signal pins with the layout tool and with OpenROAD's
+  detailed router ([runs/2026-12-20_pin_eco_notch.rst](runs/2026-12-20_pin_eco_notch.rst)).
+- The Liberty models carry the block's derates on every arc, so the chip applies
+  none to the instance ([runs/2026-12-20_model_derates.rst](runs/2026-12-20_model_derates.rst)).
+- The four-state reset check runs on the final netlist as well as the RTL.
+
+Known limitations:
+- The receiver's M4 tracks must be laid out at 0.036 um modulo 0.048 um from its
+  lower edge, because the notch is 1822.5 M4 pitches high (doc/integration.rst).
+- The models hold each output's early and late clock-to-output delay as two
+  parallel arcs. OpenSTA reads them so; another chip timer must be checked.
+- SRAM timing is typical-only and SRAM power is estimated, so every figure through
+  an SRAM is an estimate, in the models too.
+- The chip must follow the bump map of doc/integration.rst: 40 um arrays per rail
+  at a fixed offset, pads landing on the block's own M7 straps.
+- `scan_out` and `ahb_hrdata` are unknown after reset until shifted or read.
+- The SRAM cells are empty in the GDS, since the kit has only their abstracts.
+
 ## Release 1.0
 
 Commit 7a58932, tagged `v1.0` where tags are kept. Verdict: SIGNOFF PASS, whole run and `--release`
-([runs/2026-12-20_release.rst](runs/2026-12-20_release.rst)).
+([runs/2026-12-20_release.rst](runs/2026-12-20_release.rst)). `make views` still
+builds its views into `build/mpu/views` and `make lef-check` checks its abstract, so
+release 1.0 can be handed off again from any later commit.
 
 Delivered:
 - the RTL, the bench and the reference model, constraints for `func` and `shift`,
@@ -90,17 +131,11 @@ Delivered:
   `make views-timing`;
 - the plan, the interface specification and the integration notes (`doc/`).
 
-Known limitations:
-- SRAM timing is typical-only and SRAM power is estimated, so every figure through
-  an SRAM is an estimate, in the models too.
-- The chip must follow the bump map of doc/integration.rst: 40 um arrays per rail
-  at a fixed offset, pads landing on the block's own M7 straps.
-- The link pins stand 0.144 um inside the notch edge. The abstract opens a narrow
-  slot in front of each pin. The layout tool routes into it, but OpenROAD's
-  detailed router finds no access point there, and a receiver abutting the notch
-  must face each link pin on its track.
-- `scan_out` and `ahb_hrdata` are unknown after reset until shifted or read.
-- The SRAM cells are empty in the GDS, since the kit has only their abstracts.
+Release 1.0's link pins stand 0.144 um inside the notch edge behind narrow slots in
+the abstract, which OpenROAD's detailed router cannot enter, and its Liberty models
+left the derate of the clock-to-output arcs to the chip. Release 1.1 removes both.
+Since release 1.1, `make views` writes 1.0's models with the derates on every arc
+too.
 
 ## Building
 
@@ -116,11 +151,13 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
-| `make lef-check`, `make lef-check-bad` | the LEF abstract against the final layout and beside a stand-in receiver in the notch, and the same checks on faulty copies, which must fail (doc/integration.rst) |
-| `make signoff` | the whole flow from a clean checkout and the full sign-off run with the project's own checks |
+| `make pin-eco` | release 1.1: the pin ECO on release 1.0's final database, with its GDS, views and picture, into `build/mpu_pin_eco/` |
+| `make lef-check`, `make lef-check-eco`, `make lef-check-bad` | the LEF abstract of release 1.0 or 1.1 against its layout and beside a stand-in receiver in the notch (for 1.1 abutting and routed by two routers), and faulty copies, which must fail (doc/integration.rst) |
+| `make reset-check`, `make reset-check-bad` | four states after reset on the RTL and the final netlist, and damaged netlists that must fail (outside CI) |
+| `make signoff` | the whole flow from a clean checkout, the pin ECO, and the full sign-off run of both layouts with the project's own checks |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
 | `make eco-case` | the ECO stage on a routed copy with setup, hold and slew faults put in (outside CI) |
-| `make views-timing`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models timed in OpenSTA against the whole sign-off run, and the bad inputs that this comparison must refuse (outside CI) |
+| `make views-timing`, `make views-timing-eco`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models of release 1.0 or 1.1 timed in OpenSTA against the whole sign-off run of that layout, and the bad inputs that this comparison must refuse (outside CI) |
 | `make bumps`, `make grid-plan` | the bump feed points for sign-off, and the static drop of one rail (`PLAN_NET`) from a sign-off power run, for sizing the grid |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; everything
