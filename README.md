@@ -87,7 +87,7 @@ Open (none of these is a sign-off item):
 
 ## Release 1.1
 
-Commit 2b4d491. Verdict: SIGNOFF PASS on both layouts, and `--release` on the
+Commit 2b4d491, tagged `v1.1` where tags are kept. Verdict: SIGNOFF PASS on both layouts, and `--release` on the
 ECO's ([runs/2026-12-20_release11.rst](runs/2026-12-20_release11.rst)).
 
 What changed, and why:
