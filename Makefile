@@ -54,6 +54,37 @@ pin-eco: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
 		$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(ECO_BUILD)/%)
 
+# Release 1.2: the per-link mask register, added by an all-layer ECO on
+# release 1.1's final database. Its RTL, bench and model are release 1.0's with
+# the patches of eco/link_mask applied to a copy, and that copy, synthesized
+# with release 1.0's settings, is the reference netlist of the ECO.
+LM_BUILD := build/$(DESIGN)_link_mask
+LM_SOURCE := $(LM_BUILD)/source
+LM_SYNTH := $(LM_BUILD)/synth
+LM_PATCHES := eco/link_mask/design.patch eco/link_mask/rtl.patch eco/link_mask/bench.patch eco/link_mask/model.patch
+
+$(LM_SOURCE)/design.json: design.json $(RTL) $(wildcard tb/*.sv model/*.py) $(LM_PATCHES)
+	rm -rf $(LM_SOURCE) $(LM_SOURCE).part
+	mkdir -p $(LM_SOURCE).part
+	cp -r design.json rtl tb model $(LM_SOURCE).part/
+	for patch in $(LM_PATCHES); do patch -p1 -s -d $(LM_SOURCE).part < $$patch || exit 1; done
+	mv $(LM_SOURCE).part $(LM_SOURCE)
+
+.PHONY: link-mask-source link-mask-synth
+link-mask-source: $(LM_SOURCE)/design.json
+
+ifneq ($(BUILD),$(LM_BUILD))
+# The copy follows from the sources and the patches, which the checksums take.
+$(INPUTS)/link_mask_synth.sum: design.json $(RTL) $(LM_PATCHES) constraints/mpu_func.sdc tools/synth.tcl \
+		tools/synth_patched.tcl $(PLATFORM)/files.tcl
+$(LM_SYNTH)/1_synth.v: $(INPUTS)/link_mask_synth.sum | $(LM_SOURCE)/design.json
+	mkdir -p $(LM_SYNTH)/logs
+	$(SYNTHESIS) --run-record $(LM_SYNTH)/logs/1_synth.json tools/synth_patched.tcl $(PLATFORM) $(LM_SYNTH) \
+		$(LM_SOURCE)/design.json > $(LM_SYNTH)/logs/1_synth.log 2>&1 || (tail -20 $(LM_SYNTH)/logs/1_synth.log; exit 1)
+endif
+
+link-mask-synth: $(LM_SYNTH)/1_synth.v
+
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb
 	$(PYTHON) checks/floorplan_check.py --def $(BUILD)/3_place.def --netlist $(BUILD)/1_synth.v --platform $(PLATFORM)

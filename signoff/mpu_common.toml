@@ -1,6 +1,5 @@
 # Sign-off settings of mpu that every layout of it shares
 
-design = "design.json"
 patience = 3
 
 # The seven-metal technology LEF is derived at build time (make platform)
