@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of the last mpu netlist with the RTL: tools/equiv.sh [NETLIST.v | LAYOUT.def [STAGES]]
+# DESIGN_JSON names another design.json, such as that of an ECO's patched copy.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +26,10 @@ fi
 stages="${2:-build/mpu/1_synth_stages}"
 [ -f "$stages/hints.lec" ] || fail "synthesis stages missing in $stages"
 echo "equivalence of $netlist with the RTL"
-newer=$(find rtl -newer "$netlist" -type f | head -3 | tr '\n' ' ')
+design_json="${DESIGN_JSON:-design.json}"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || fail "cannot read the file list of $design_json"
+newer=$(find $rtl_files -newer "$netlist" -type f | head -3 | tr '\n' ' ')
 [ -z "$newer" ] || echo "note: the RTL is newer than the netlist ($newer)"
 
 # eqcheck refuses paths through symbolic links and inputs in its working
@@ -89,8 +93,7 @@ EOF
 
 # Reference from the RTL, with the scan outputs removed. Its array bits are
 # named over the whole array, as synthesis names them (tools/synth.tcl).
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list of design.json"
+sources=$rtl_files
 gatesyn ref --top mpu "${library_args[@]}" --remove-port scan_out --names flat --threads 4 \
     --findings "$inputs/findings.txt" -o "$inputs/ref.v" $sources > "$work/ref.log" 2>&1 \
     || fail "reference not written (log $work/ref.log)"

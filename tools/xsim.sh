@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Unknown outputs after reset, in four states: tools/xsim.sh [rtl | NETLIST.v | LAYOUT.def]
+# DESIGN_JSON names another design.json, such as that of an ECO's patched copy.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,14 +13,15 @@ target="${1:-rtl}"
 work=build/checks/xsim
 mkdir -p "$work"
 command -v poppy > /dev/null || fail "the simulator poppy is not on PATH"
-[ -f design.json ] || fail "design.json is missing"
+design_json="${DESIGN_JSON:-design.json}"
+[ -f "$design_json" ] || fail "$design_json is missing"
 
 # Sources
 list="$work/files.f"
 : > "$list"
 if [ "$target" = rtl ]; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list" \
-        || fail "cannot read the file list of design.json"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" >> "$list" \
+        || fail "cannot read the file list of $design_json"
     echo tb/icg_cell.sv >> "$list"
     label=RTL
 else
