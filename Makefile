@@ -12,7 +12,6 @@ check_gds = ( $(STREAM_PYTHON) checks/gds_layers.py --top $(DESIGN) $(1); layers
 	$(STREAM_PYTHON) checks/gds_outline.py --top $(DESIGN) $(addprefix --sram ,$(SRAMS)) $(1) && exit $$layers )
 
 include tools/flow.mk
-include ci.mk
 
 .PHONY: platform synth floorplan place cts route eco final gds views pictures pin-eco
 
@@ -85,6 +84,27 @@ endif
 
 link-mask-synth: $(LM_SYNTH)/1_synth.v
 
+# The ECO reads release 1.1's final database and writes its own, with the
+# GDS, views and picture by the flow's rules
+LM_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(LM_BUILD) RELEASE_DIR=$(ECO_BUILD) \
+	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
+
+ifneq ($(BUILD),$(LM_BUILD))
+$(INPUTS)/link_mask.sum: $(ECO_BUILD)/6_final.odb $(FLOW_SETTINGS) eco/link_mask.tcl
+$(LM_BUILD)/6_final.odb: $(INPUTS)/link_mask.sum
+	mkdir -p $(LM_BUILD)/logs
+	$(LM_RUN) -log $(LM_BUILD)/logs/link_mask.log eco/link_mask.tcl > /dev/null \
+		|| (tail -20 $(LM_BUILD)/logs/link_mask.log; exit 1)
+	grep '^link_mask:' $(LM_BUILD)/logs/link_mask.log | grep -v 'scan flop in front'
+endif
+
+$(LM_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
+
+.PHONY: link-mask-eco
+link-mask-eco: $(LM_BUILD)/6_final.odb $(LM_SYNTH)/1_synth.v
+	$(MAKE) --no-print-directory BUILD=$(LM_BUILD) -o $(LM_BUILD)/6_final.odb \
+		$(LM_BUILD)/6_final.gds $(LM_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(LM_BUILD)/%)
+
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb
 	$(PYTHON) checks/floorplan_check.py --def $(BUILD)/3_place.def --netlist $(BUILD)/1_synth.v --platform $(PLATFORM)
@@ -122,3 +142,6 @@ gds-case: $(BUILD)/6_final.gds tests/cases/gds_damage.py $(GDS_CHECKS) flow/floo
 		grep FAIL $(GDS_CASE)/$$fault.log; \
 	done
 	@echo "gds-case: all $(words $(GDS_FAULTS)) damaged copies fail"
+
+# Landing checks and sign-off steps, which name the folders above
+include ci.mk

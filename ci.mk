@@ -2,7 +2,8 @@
 
 SIGNOFF ?= signoff
 CONFIG := signoff/mpu.toml
-CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check
+CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check \
+	link-mask-bench link-mask-layout flow-gate-lm equiv-lm
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
@@ -60,17 +61,32 @@ vt-check: $(BUILD)/6_final.odb
 	$(PYTHON) checks/vt_mix.py $(BUILD)/6_final.def
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
-# project's own checks
-# Release 1.0 first, then the pin ECO of release 1.1 on its database
-SIGNOFF_STEPS := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check reset-check vt-check \
-	pin-eco lef-check-eco full-signoff-eco views-timing-eco equiv-eco scan-check-eco reset-check-eco vt-check-eco
+# project's own checks, on the layout that ships now (release 1.2). Releases
+# 1.0 and 1.1 are rebuilt byte for byte as its inputs, and their own sign-off
+# runs stay as make signoff-1.0 and make signoff-1.1.
+SIGNOFF_STEPS := gds pin-eco release-inputs link-mask-eco lef-check-lm full-signoff-lm views-timing-lm \
+	floorplan-check-lm flow-gate-lm equiv-lm scan-check-lm reset-check-lm vt-check-lm
+SIGNOFF_STEPS_1.0 := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check \
+	reset-check vt-check
+SIGNOFF_STEPS_1.1 := pin-eco lef-check-eco full-signoff-eco views-timing-eco equiv-eco scan-check-eco \
+	reset-check-eco vt-check-eco
 
-.PHONY: full-signoff
+.PHONY: full-signoff signoff-1.0 signoff-1.1 release-inputs
 signoff:
 	checks/run_steps.sh $(SIGNOFF_STEPS)
 
+signoff-1.0:
+	checks/run_steps.sh $(SIGNOFF_STEPS_1.0)
+
+signoff-1.1:
+	checks/run_steps.sh $(SIGNOFF_STEPS_1.0) $(SIGNOFF_STEPS_1.1)
+
 full-signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+# The final DEF and netlist of releases 1.0 and 1.1 against their checksums
+release-inputs: pin-eco
+	sha256sum -c runs/release_inputs.sha256
 
 # Release 1.1: sign-off of the pin ECO's layout, and the project's checks on its
 # netlist, layout and views
@@ -96,6 +112,47 @@ reset-check-eco: pin-eco
 
 vt-check-eco: pin-eco
 	$(PYTHON) checks/vt_mix.py $(ECO_BUILD)/6_final.def
+
+# Release 1.2: the patched bench, the ECO's sign-off and the project's checks
+# on its netlist, layout and views. The checks of the RTL take the patched copy.
+LM_CONFIG := signoff/mpu_link_mask.toml
+LM_SIGNOFF_RESULTS := build/signoff/$(DESIGN)_link_mask
+LM_DESIGN = DESIGN_JSON=$(LM_SOURCE)/design.json
+
+.PHONY: link-mask-bench link-mask-layout full-signoff-lm views-timing-lm floorplan-check-lm flow-gate-lm equiv-lm scan-check-lm \
+	reset-check-lm vt-check-lm
+link-mask-bench: $(LM_SOURCE)/design.json $(PLATFORM)/files.tcl
+	cd $(LM_SOURCE) && $(PYTHON) -m pytest -q model/test_model.py
+	$(SIGNOFF) run $(LM_CONFIG) --only lock,design,bench
+
+link-mask-layout: $(LM_BUILD)/6_final.odb
+
+full-signoff-lm: link-mask-eco
+	$(SIGNOFF) run $(LM_CONFIG) $(LM_SIGNOFF_FLAGS)
+
+views-timing-lm: link-mask-eco
+	$(MAKE) --no-print-directory BUILD=$(LM_BUILD) SIGNOFF_RESULTS=$(LM_SIGNOFF_RESULTS) \
+		-o $(LM_BUILD)/6_final.odb views-timing
+
+floorplan-check-lm: $(LM_BUILD)/6_final.odb $(LM_SYNTH)/1_synth.v
+	$(PYTHON) checks/floorplan_check.py --def $(LM_BUILD)/6_final.def --netlist $(LM_SYNTH)/1_synth.v \
+		--platform $(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
+
+flow-gate-lm: $(LM_BUILD)/6_final.odb
+	$(PYTHON) checks/flow_gate.py --build $(LM_BUILD) --log $(LM_BUILD)/logs/link_mask.log
+
+equiv-lm: $(LM_BUILD)/6_final.odb $(LM_SYNTH)/1_synth.v
+	$(LM_DESIGN) tools/equiv.sh $(LM_BUILD)/6_final.v $(LM_SYNTH)/1_synth_stages
+
+scan-check-lm: $(LM_BUILD)/6_final.odb
+	tools/scan_shift.sh $(LM_BUILD)/6_final.v
+
+reset-check-lm: $(LM_BUILD)/6_final.odb
+	$(LM_DESIGN) tools/xsim.sh
+	$(LM_DESIGN) tools/xsim.sh $(LM_BUILD)/6_final.v
+
+vt-check-lm: $(LM_BUILD)/6_final.odb
+	$(PYTHON) checks/vt_mix.py $(LM_BUILD)/6_final.def
 
 # Protocol models of the alignment buffer, outside CI
 .PHONY: model
@@ -150,10 +207,14 @@ lef-check: lef-pins lef-layout lef-notch
 $(BUILD)/link_receiver.lef: $(BUILD)/6_final.def tests/cases/link_receiver.py
 	$(PYTHON) tests/cases/link_receiver.py --gap 0 --facing $(BUILD)/6_final.def --output $@
 
-.PHONY: lef-check-eco
+.PHONY: lef-check-eco lef-check-lm
 lef-check-eco:
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
 		RECEIVER=$(ECO_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
+
+lef-check-lm: link-mask-eco
+	$(MAKE) --no-print-directory BUILD=$(LM_BUILD) -o $(LM_BUILD)/6_final.odb \
+		RECEIVER=$(LM_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
 
 # Faulty inputs that lef-check must reject, outside CI: the whole-box abstract
 # of the old flow, a moved pin, slots three spacings wide, which

@@ -161,7 +161,7 @@ def check_utilization(report, layout, sizes, netlist, outline, settings):
                  f"the outline in floorplan.cfg needs {(cell_area + macro_area) / UTILIZATION * 100:.0f} um2")
 
 
-def check_notch(report, layout, sizes, outline, tech_layers):
+def check_notch(report, layout, sizes, outline, tech_layers, clearance=None):
     dbu = layout["dbu"]
     notch = (round((outline["die_width"] - outline["notch_width"]) * dbu),
              round((outline["die_height"] - outline["notch_height"]) * dbu),
@@ -170,7 +170,16 @@ def check_notch(report, layout, sizes, outline, tech_layers):
                  "die is the outline's bounding box", str(layout["die"]))
     report.check(covers(layout["placement_blockages"], notch), "hard placement blockage over the notch")
     routing = [layer for layer in tech_layers if re.fullmatch(r"M\d+|V\d+", layer)]
-    missing = [layer for layer in routing if not covers(layout["layer_blockages"].get(layer, []), notch)]
+    # Since release 1.1 the link pins' layers are obstructed from a clearance
+    # inside the two shared edges, so that a receiver's wire can reach the pins.
+    clearance = clearance or {}
+
+    def obstructed(layer):
+        inset = round(clearance.get(layer, 0) * dbu)
+        area = (notch[0] + inset, notch[1] + inset, notch[2], notch[3])
+        return covers(layout["layer_blockages"].get(layer, []), area)
+
+    missing = [layer for layer in routing if not obstructed(layer)]
     report.check(not missing, f"routing obstructions over the notch on {len(routing)} layers", " ".join(missing))
     rows = []
     for x, y, count, _, step, _ in layout["rows"]:
@@ -359,7 +368,13 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default="build/platform/asap7_7m", help="folder with the platform's files.tcl")
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
+    parser.add_argument("--notch-clearance", action="append", default=[], metavar="LAYER=UM",
+                        help="obstruction of LAYER starts this far inside the notch's shared edges")
     arguments = parser.parse_args()
+    clearance = {}
+    for entry in arguments.notch_clearance:
+        layer, _, value = entry.partition("=")
+        clearance[layer] = float(value)
 
     outline = read_outline(arguments.outline)
     settings = read_settings(arguments.settings)
@@ -369,7 +384,7 @@ def main():
     layout = read_def(arguments.layout)
     report = Report()
     check_utilization(report, layout, sizes, arguments.netlist, outline, settings)
-    notch = check_notch(report, layout, sizes, outline, tech_layers)
+    notch = check_notch(report, layout, sizes, outline, tech_layers, clearance)
     check_pins(report, layout, outline)
     check_macros(report, layout, sizes, settings, notch)
     check_layers(report, layout, settings, tech_layers)

@@ -25,11 +25,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/mpu")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--log", help="layout log with the final slacks; default BUILD/logs/6_final.log")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     listed = pending_keys(Path(arguments.pending))
 
-    log = build / "logs" / "6_final.log"
+    log = Path(arguments.log) if arguments.log else build / "logs" / "6_final.log"
     drc = build / "6_final_drc.rpt"
     antennas = build / "6_final_antennas.rpt"
     limits = build / "6_final_limits.txt"
