@@ -251,6 +251,34 @@ A link is aligned when its latency plus the frame fits in D crossings. With no
 latency, a frame for crossing c whose header is at the port in phase 0 of crossing c
 commits at every depth from 1.
 
+Link mask
+---------
+
+From release 1.2 on, ``LINK_MASK`` turns single links off, for example a link whose
+chamber is noisy or switched off. While bit k is set, every frame whose header
+link k delivers is dropped whole at its header, before the checks above. Nothing of
+it is stored or committed, ``SEGMENTS[k]`` does not grow, no error of any kind is
+counted for it, and its remaining words are ignored like valid words outside a
+frame. Its crossing simply gets no segments from link k. ``link_bc0``, the timer and
+the other links are not affected, and masking changes no timing, so a crossing
+still takes 35 cycles and the cancel-and-sort latency stays at 12 cycles. For
+example, with ``LINK_MASK`` = 0x0084 a full-load crossing brings 128 segments to the
+ports, 112 of them are committed, and ``SEGMENTS[2]`` and ``SEGMENTS[7]`` stay at zero.
+
+The mask is looked at in the header only. A frame that is open when its bit is set
+completes as before, and a cleared bit takes effect at the link's next header. A
+masked header can leave one trace, and it belongs to another frame. If the header
+arrives while an earlier, unmasked frame of the link is still open, it cuts that
+frame as any header would, and ``ERR_SOF`` counts once for the cut frame.
+
+A ``LINK_MASK`` write takes effect at one ``clk_core`` edge W, for all its bits at
+once. W lies between the write's address phase and its completion on the bus. A
+header sampled at the port at edge W or later sees the new value, and one sampled
+before W sees the old value. Software can rely on the bus alone. A header sampled
+after the write completes sees the new mask, and for a header sampled while the write
+is in flight the order is free. In both cases the frame is either dropped whole or
+handled whole as before.
+
 Release and output
 ------------------
 
@@ -333,6 +361,11 @@ The slave takes 32-bit transfers only. Addresses are byte addresses.
      - ``STATUS``
      - RO
      - Bit 0 timer locked, bit 1 releases suppressed
+   * - 0x014
+     - ``LINK_MASK``
+     - RW
+     - Bits 15:0, bit k set drops the frames of link k (reset 0, every link
+       enabled). From release 1.2, see `Link mask`_.
    * - 0x020 to 0x03C
      - ``ERR_CRC``, ``ERR_COUNT``, ``ERR_WINDOW``, ``ERR_DUPLICATE``, ``ERR_LATE``,
        ``ERR_SOF``, ``ERR_STATION``, ``ERR_BC0``
@@ -354,7 +387,8 @@ the register. A lookup uses entry ``chamber * 16 + wire group bits 6:3``.
 The slave answers with a two-cycle ERROR response, and changes nothing, for a size
 other than 32 bits, an address that is not word aligned or not in the table, a write
 to ``INFO`` or ``STATUS``, a write of 0 to ``DEPTH``, and any transfer while the
-core is in reset.
+core is in reset. Releases 1.0 and 1.1 have no ``LINK_MASK`` and answer ERROR at
+0x014 as well. In every release 0x018 and 0x01C are unmapped.
 
 Requests that meet
 ------------------
@@ -392,6 +426,23 @@ Requests that meet
        released without it.
    * - Second frame for a committed slot
      - Dropped at its header (``ERR_DUPLICATE``); the committed frame is unchanged.
+   * - ``LINK_MASK`` write and a header of that link in one cycle
+     - A header sampled at edge W, where the write takes effect, sees the new
+       mask. From the bus, a header sampled after the write completes sees the new
+       mask, and while the write is in flight the order is free. The frame is
+       dropped whole or kept whole, and the bits of one write switch at one edge.
+   * - ``LINK_MASK`` bit set while a frame of that link is open
+     - The open frame completes, commits or counts its error as before. The link's
+       next header is dropped.
+   * - ``LINK_MASK`` bit cleared inside a dropped frame
+     - The rest of the dropped frame is ignored without a count. The link's next
+       header opens a frame as usual.
+   * - Masked header inside an open frame
+     - The open frame is cut and counts ``ERR_SOF`` once. The masked frame is
+       dropped whole and counts nothing.
+   * - Core reset with links masked
+     - ``LINK_MASK`` is 0 after the reset, so every link is taken again from the
+       first word at E+2 (see `Resets`_).
    * - ``link_bc0`` relock
      - See `Timer and link_bc0`_.
    * - AHB access during a core reset

@@ -239,6 +239,84 @@ sign-off holds the first three to 35, 128 and 13.
      - 4,169, 5,428
      - The stretch of full load, for the power window
 
+Link mask (release 1.2)
+-----------------------
+
+Release 1.2 adds ``LINK_MASK``. Its model, generator, unit cases and testbench are
+those above with ``eco/link_mask/model.patch`` and ``eco/link_mask/bench.patch``
+applied, in the copy that ``make link-mask-source`` writes to
+``build/mpu_link_mask/source``. In the model a ``LINK_MASK`` write that lands in cycle
+w is seen by the headers of cycle w and later, because the unpacker compares the mask
+with a header in the cycle after the header is sampled. For the generator, the cycles
+just after the headers of the links whose bits a write changes are the landings that
+matter.
+
+The patched generator writes the ``link_mask`` run, and the ``ahb`` run that now
+expects OKAY at 0x014, into ``tests/cases/link_mask/``, and the patched testbench
+reads these two runs from there. From the project's root::
+
+   make link-mask-source
+   python3 build/mpu_link_mask/source/model/gen_cases.py --cases tests/cases/link_mask ahb link_mask
+   cd build/mpu_link_mask/source && python3 -m pytest -q model/test_model.py
+
+The other nine runs are unchanged, and the patched generator writes them byte for
+byte as committed. The patched testbench also fails a run that measures the figures
+when a crossing takes other than 35 cycles or the cancel-and-sort latency exceeds 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 76 10
+
+   * - Run
+     - What it covers
+     - Cycles
+   * - ``link_mask``
+     - Reset value and read-back of every bit, writes of the other registers and
+       counter clears at word offset 5 of their pages that leave the mask, a fabric
+       reset that leaves it, 0x014 mapped while 0x016, 0x018, 0x01C and a 16-bit
+       access get ERROR. Full load for 12 crossings with links 2, 7, 9 and 14 masked
+       (128 segments at the ports, 96 committed), then 3 crossings with the other
+       twelve masked. Every error kind on masked links beside good frames and one CRC
+       error on open links, and an off-phase ``link_bc0``. A mask set in an open
+       frame, a mask cleared in a dropped frame, and a masked header that cuts an
+       open frame. One write that masks link 3 and unmasks link 11 while both send
+       three frames in its window (four landings), and headers in every cycle on two
+       links while one write swaps their bits, which must count exactly one window
+       error per cycle. A core reset that clears the mask.
+     - 12,292
+
+With the ``link_mask`` run the bench has eleven runs. Sign-off's bench, coverage and
+mutant checks on the copy (``--only lock,design,bench,coverage,mutants``) passed, with
+4.7 s of RTL simulation, 100% of lines (633 of 633), 99.59% of branches (241 of 242)
+and 30 of 30 and 20 of 20 mutants caught.
+
+The case of one write and a header in the same cycle cannot be placed from the
+ports, because the bus latency is not fixed. The run checks instead that each frame
+goes whole to one side of a single landing and that the bits of one write switch
+together, and the unit case ``test_mask_write_and_header_in_one_cycle`` holds the
+model to the edge rule of the interface.
+
+The sign-off configuration ``signoff/mpu_link_mask.toml`` plants three faults of the
+mask in the copy, each from a patch in ``tests/cases/link_mask/``, and the bench
+catches every one in the ``link_mask`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Patch
+     - Fault
+     - Caught by
+   * - ``mask_ignored.patch``
+     - The unpacker ignores the mask
+     - Primitives of the first loaded crossing
+   * - ``mask_mid_frame.patch``
+     - The mask acts on every word, so setting it cuts an open frame
+     - Primitives of the crossing whose frame was open
+   * - ``mask_rotated.patch``
+     - ``LINK_MASK`` reads back rotated by one bit
+     - Read-back of 0xA5A5
+
 Open points of the interface
 ----------------------------
 

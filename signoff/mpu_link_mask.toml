@@ -10,6 +10,19 @@ synth = "build/mpu_link_mask/synth/1_synth.v"
 def = "build/mpu_link_mask/6_final.def"
 gds = "build/mpu_link_mask/6_final.gds"
 
+# Faults of the mask, each planted in the patched copy, which the bench must catch
+[[fault]]
+patch = "tests/cases/link_mask/mask_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/link_mask/mask_mid_frame.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/link_mask/mask_rotated.patch"
+fails = "bench"
+
 # New cells take free sites and no placed cell moves. Logic, the clock tree
 # (new sinks) and the wiring of the changed nets change.
 [frozen]
