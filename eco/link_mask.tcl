@@ -159,25 +159,42 @@ proc tree_nets {root} {
     return $found
 }
 
-# The tree net of the wanted polarity whose driver is nearest to a point
+# The leaf net whose driver is nearest to a point, with its polarity
+# A leaf drives no buffer or inverter of its tree, so that a new load slows no
+# trunk. Each leaf takes at most two new loads. Polarity -1 takes either.
+set tree_loads {}
 proc nearest_tree_net {tree polarity point} {
+    global tree_loads
     set best ""
     set best_distance 0
     foreach entry $tree {
         lassign $entry net net_polarity place
-        if {$net_polarity != $polarity} {
+        if {($polarity >= 0 && $net_polarity != $polarity)
+            || ([dict exists $tree_loads $net] && [dict get $tree_loads $net] >= 2)} {
+            continue
+        }
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 1
+                break
+            }
+        }
+        if {$trunk} {
             continue
         }
         set d [distance $place $point]
         if {$best eq "" || $d < $best_distance} {
             set best $net
+            set best_polarity $net_polarity
             set best_distance $d
         }
     }
     if {$best eq ""} {
-        error "link_mask: no tree net of polarity $polarity"
+        error "link_mask: no leaf net of polarity $polarity"
     }
-    return $best
+    dict incr tree_loads $best
+    return [list $best $best_polarity]
 }
 
 # Pins of every net, to tell later which nets the change reached
@@ -356,8 +373,8 @@ set clock_source {}
 for {set link 0} {$link < $links} {incr link} {
     set data_n [pin_net $write_data($link) QN]
     set point [midpoint [list [center $write_data($link)] [center $read_data($link)]]]
-    set reset [nearest_tree_net $reset_tree 0 $point]
-    set scan_enable [nearest_tree_net $scan_enable_tree 1 $point]
+    lassign [nearest_tree_net $reset_tree -1 $point] reset reset_polarity
+    set scan_enable [lindex [nearest_tree_net $scan_enable_tree 1 $point] 0]
     set clock [nearest_leaf $point]
     lappend touched_nets $data_n $reset $scan_enable $clock
     dict lappend reset_source [$reset getName] $link
@@ -366,11 +383,18 @@ for {set link 0} {$link < $links} {incr link} {
 
     set mask_n [add_net "registers.link_mask_n\[$link\]"]
     set mask [add_net "registers.link_mask\[$link\]"]
-    set next_n [add_net "registers.link_mask_next_n\[$link\]"]
     set next [add_net "registers.link_mask_next\[$link\]"]
-    add_cell "registers.link_mask_hold\[$link\]" AO22x1 $point \
-        [list A1 $write_enable A2 $data_n B1 $write_enable_n B2 $mask_n Y $next_n]
-    add_cell "registers.link_mask_clear\[$link\]" NOR2x1 $point [list A $next_n B $reset Y $next]
+    set hold [add_net "registers.link_mask_hold\[$link\]"]
+    set hold_pins [list A1 $write_enable A2 $data_n B1 $write_enable_n B2 $mask_n Y $hold]
+    if {$reset_polarity == 0} {
+        # The leaf carries the reset itself
+        add_cell "registers.link_mask_hold\[$link\]" AO22x1 $point $hold_pins
+        add_cell "registers.link_mask_clear\[$link\]" NOR2x1 $point [list A $hold B $reset Y $next]
+    } else {
+        # The leaf carries the inverted reset, high while the core runs
+        add_cell "registers.link_mask_hold\[$link\]" AOI22x1 $point $hold_pins
+        add_cell "registers.link_mask_clear\[$link\]" AND2x2 $point [list A $hold B $reset Y $next]
+    }
 
     # Scan: in front of the nearest flop of a core chain
     set successor [nearest_flop $point]
