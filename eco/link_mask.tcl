@@ -74,8 +74,8 @@ set touched_nets {}
 proc add_net {name} {
     global block new_nets
     set name [escaped $name]
-    if {[$block findNet $name] ne "NULL"} {
-        error "link_mask: net $name exists already"
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        error "link_mask: the name $name is taken"
     }
     set net [odb::dbNet_create $block $name]
     lappend new_nets $net
@@ -96,6 +96,9 @@ proc add_cell {name cell point pins} {
     set master [$db findMaster ${cell}_ASAP7_75t_$vt]
     if {$master eq "NULL"} {
         error "link_mask: no cell ${cell}_ASAP7_75t_$vt"
+    }
+    if {[$block findNet [escaped $name]] ne "NULL" || [$block findInst [escaped $name]] ne "NULL"} {
+        error "link_mask: the name $name is taken"
     }
     set inst [odb::dbInst_create $block $master [escaped $name]]
     foreach {pin net} $pins {
@@ -384,7 +387,7 @@ for {set link 0} {$link < $links} {incr link} {
     set mask_n [add_net "registers.link_mask_n\[$link\]"]
     set mask [add_net "registers.link_mask\[$link\]"]
     set next [add_net "registers.link_mask_next\[$link\]"]
-    set hold [add_net "registers.link_mask_hold\[$link\]"]
+    set hold [add_net "registers.link_mask_load\[$link\]"]
     set hold_pins [list A1 $write_enable A2 $data_n B1 $write_enable_n B2 $mask_n Y $hold]
     if {$reset_polarity == 0} {
         # The leaf carries the reset itself
