@@ -446,3 +446,84 @@ antenna rules) and the input budget.
      - Kept as the change asks, because the pins themselves are on M4 and M5. The
        frozen check counts no rerouted net.
      - Release 1.1 sign-off run of the ECO (``runs/2026-12-20_release11.rst``: frozen 18 of 18, nets_rerouted 0).
+
+Review of the link mask
+-----------------------
+
+Release 1.2 adds the per-link mask register ``LINK_MASK`` by an all-layer ECO on
+release 1.1's layout (``runs/2026-12-21_link_mask.rst``). A reviewer who had only
+the requirements, the specification and the change (the RTL patch, the function as
+asked and the ECO script) worked cases through it in simulation of the patched RTL
+and by timing the ECO's layout. Checked and found sound in the same review: a masked
+header opens no frame and leaves no segment, commit, slot, count or event of its
+own, back to back headers in either order, flush and relock, lateness, a cleared bit
+letting a frame of the same crossing commit without ``ERR_DUPLICATE``, one landing
+edge for all bits of a write (headers placed one edge before, at and after it), the
+register map (0x014 read back, bits 31:16 ignored, ERROR at 0x016, 0x018, 0x01C, at
+the aliases 0x094, 0x114 and 0xF94 and for byte and half-word transfers), the ECO's
+gates against the patched RTL, the slave's remapped address check, the new flops on
+ungated clock leaves, and the new wires across the die (42 to 177 um, setup at least
++167 ps and hold at least +42 ps at the unpackers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 27 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by, result
+   * - R6-1
+     - high
+     - The specification had no ``LINK_MASK`` when it was reviewed. It still
+       answered ERROR at 0x014, said that every header inside an open frame starts
+       a new frame, and gave no outcome where requests meet on the register.
+     - The interface now has the register, a section on the mask with its timing
+       against a header (the landing edge W and the rule at the bus), the ERROR
+       rules of each release, and five rows in "Requests that meet".
+     - Bench run ``link_mask`` on the patched RTL and both netlists
+       (``runs/2026-12-21_release12.rst``).
+   * - R6-2
+     - high
+     - The bench and model patches were still empty. The ``ahb`` run on the patched
+       RTL failed twice ("access 39 (read 0014) ... ended with OKAY, expected
+       ERROR"), and the ``link_mask`` run had no cases.
+     - The model, generator and bench patches are written. The ``ahb`` run is
+       regenerated into ``tests/cases/link_mask/ahb`` for the patched design, and
+       the root's cases stay as they were.
+     - Bench runs ``ahb`` and ``link_mask``, and the three planted faults of the
+       mask (``runs/2026-12-21_release12.rst``).
+   * - R6-3
+     - medium
+     - A frame is open on link 3 when the link goes dead. Its bit is set, and a
+       masked header then arrives. ``ERR_SOF`` counts once and the open frame is
+       dropped, while the request says that a masked frame counts no error.
+     - None in the design. The count belongs to the open frame, which was not
+       masked and is cut as any header would cut it, and it happens at most once
+       for each setting of the bit. Gating the count would drop a frame without
+       the one error that every dropped frame counts. The interface states it, in
+       "Link mask" and in "Requests that meet".
+     - Bench run ``link_mask``: a masked header that cuts an open frame counts
+       ``ERR_SOF`` exactly once.
+   * - R6-4
+     - low
+     - All 16 new scan flops went into chain 10, which grows from 931 to 947 flops,
+       so a pattern load takes 16 more shifts (1.7%).
+     - None in the design: each flop goes in front of the nearest flop of a core
+       chain, as the ECO asks. The chain table of the integration notes has the new
+       length.
+     - Scan shift simulation of the ECO's netlist: 16 chains, 14,067 flops, chain
+       10 at 947 (``runs/2026-12-21_release12.rst``).
+   * - R6-5
+     - low
+     - A core reset clears the mask, so a masked noisy link is taken again once
+       ``link_bc0`` locks the timer, unless software writes the mask again. A fabric
+       reset keeps the mask, and a mask write cut short by a fabric reset still
+       completes in the core.
+     - The interface gives the core reset's outcome in "Requests that meet", and
+       the integration notes ask software to write ``LINK_MASK`` again after a core
+       reset, before ``link_bc0`` (words are ignored while the timer is unlocked),
+       and to read it back after a fabric reset.
+     - Bench run ``link_mask``: a core reset clears the mask and the formerly
+       masked links commit again; the fabric reset leaves it.
