@@ -49,7 +49,12 @@ endif
 # abstract keeps the layer's spacing there, as it was handed off.
 $(ECO_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
 
+# The inner make takes the ECO's database as old, so the views and picture made
+# before the database was last written are taken out first.
+stale_outputs = find $(1)/views $(1)/6_final.png -type f ! -newer $(1)/6_final.odb -delete 2> /dev/null; true
+
 pin-eco: $(ECO_BUILD)/6_final.odb
+	@$(call stale_outputs,$(ECO_BUILD))
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
 		$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(ECO_BUILD)/%)
 
@@ -102,6 +107,7 @@ $(LM_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
 
 .PHONY: link-mask-eco
 link-mask-eco: $(LM_BUILD)/6_final.odb $(LM_SYNTH)/1_synth.v
+	@$(call stale_outputs,$(LM_BUILD))
 	$(MAKE) --no-print-directory BUILD=$(LM_BUILD) -o $(LM_BUILD)/6_final.odb \
 		$(LM_BUILD)/6_final.gds $(LM_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(LM_BUILD)/%)
 
