@@ -6,19 +6,26 @@ The mpu block is delivered as a hard macro for the muon sector processor, one pe
 These notes give what the chip around it must provide, and what the chip gets at the
 block's edge.
 
-These notes describe release 1.1. Its layout is release 1.0's (commit 7a58932, first
-built from commit 8dae788) with the link pins carried out to the notch edges by a
-metal-only ECO, which changed no cell and no wire (``runs/2026-12-20_pin_eco.rst``).
-The figures come from the release build of release 1.1 (``runs/2026-12-20_release11.rst``).
-Unless a table names another source, a figure is from the whole sign-off run of the
-ECO's layout in that build, which gave every timing, power and drop figure of release
-1.0 again. The rest were taken from the hand-off views that ``make pin-eco`` builds
-from that same layout into ``build/mpu_pin_eco/views``, with two scripts of ours.
-``flow/integration_tables.py`` prints the pin, strap, chain, power and port slack
-tables, and ``flow/clock_latency.tcl`` times the hand-off netlist and SPEF at one
-corner per session. The SRAMs have typical-only timing views and estimated powers, so
-every figure that rests on them is an estimate and is marked as one. That covers the
-SRAM clock arrival, the power and the static drop.
+These notes describe release 1.2. Its layout is release 1.1's with the per-link mask
+register ``LINK_MASK`` added by an all-layer ECO (``eco/link_mask.tcl``,
+``runs/2026-12-21_link_mask.rst``). The ECO placed 127 new cells in free sites and
+routed 294 nets again, and it moved, resized or removed no cell. It kept the ports,
+pins, pin order and outline, so the pins are those of release 1.1, and so is the
+abstract, byte for byte. That release carried the link pins of release 1.0 (commit 7a58932) out to the notch
+edges by a metal-only ECO (``runs/2026-12-20_pin_eco.rst``).
+
+The figures come from the release build of release 1.2
+(``runs/2026-12-21_release12.rst``). Unless a table names another source, a figure is
+from the whole sign-off run of the ECO's layout in that build. The rest were taken
+from the hand-off views that ``make link-mask-eco`` builds from that same layout into
+``build/mpu_link_mask/views``, with two scripts of ours. ``flow/integration_tables.py``
+prints the pin, strap, chain, power and port slack tables, and
+``flow/clock_latency.tcl`` times the hand-off netlist and SPEF at one corner per
+session. The SRAMs have typical-only timing views and estimated powers, so every
+figure that rests on them is an estimate and is marked as one. That covers the SRAM
+clock arrival, the power and the static drop. Release 1.1's views are still built by
+``make pin-eco`` into ``build/mpu_pin_eco/views``, and release 1.0's by
+``make views`` into ``build/mpu/views``.
 
 Outline and notch
 -----------------
@@ -35,7 +42,7 @@ enters it.
 
 Nothing of the chip may route over the L. M7 is the top metal of the stack, and the
 block uses every layer from M1 to M7 across the whole L. On M7 it has its supply
-straps, two of 0.544 um in every 2.688 um (40% of the layer), and 45.4 mm of signal
+straps, two of 0.544 um in every 2.688 um (40% of the layer), and 45.8 mm of signal
 wire. The chip's wires therefore go around the L or end on its pins, and its bump
 pads sit on the chip's pad layer above M7 (see `Bumps`_).
 
@@ -56,19 +63,19 @@ and the receiver's wires had to reach them through slots in the abstract
 (`Abstract`_).
 
 Each link net should run straight from the receiver's output to our pin, without a
-buffer of the chip's. The block's input budget already counts the receiver's
-launch (`Port budgets and margins`_), the link inputs keep +10.4 ps of hold at FF with a zero minimum
-input delay, and their port registers lie within 11.4 ps of the mean clock arrival,
-so the block needs no repair on these nets from the chip.
+buffer of the chip's. The block's input budget already counts the receiver's launch
+(`Port budgets and margins`_), the link inputs keep +8.7 ps of hold at FF with a zero
+minimum input delay, and their port registers lie within 11.3 ps of the mean clock
+arrival, so the block needs no repair on these nets from the chip.
 
 Pins
 ----
 
-Every signal pin is a minimum-width stub on M4 on the upright edges and on M5 on
-the horizontal ones, centred on a track. The pins are 0.192 um long, except the link
-pins of release 1.1, which are 0.336 um long and end on the notch edge. No pin uses
-M6 or M7. The coordinates below are pin centres in um from the block's origin. Within
-a lane, each bus runs from its top bit down.
+Every signal pin is a minimum-width stub on M4 on the upright edges and on M5 on the
+horizontal ones, centred on a track. The pins are 0.192 um long, except the link pins,
+which from release 1.1 on are 0.336 um long and end on the notch edge. No pin uses M6
+or M7. The coordinates below are pin centres in um from the block's origin. Within a
+lane, each bus runs from its top bit down.
 
 .. list-table:: Upright notch edge, x = 148.872, M4, from the top down
    :header-rows: 1
@@ -220,21 +227,21 @@ latency of the block's registers, given below.
      - SS
      - TT
      - FF
-   * - ``clk_core`` registers (13,963)
-     - 261.9 (253.4 to 280.0)
-     - 199.6 (193.1 to 216.0)
-     - 164.2 (157.8 to 180.0)
+   * - ``clk_core`` registers (13,979)
+     - 262.0 (253.5 to 283.5)
+     - 199.7 (193.1 to 219.3)
+     - 164.3 (157.8 to 183.1)
    * - ``clk_core`` SRAM clock pins (20), estimate
-     - 234.0 (214.3 to 243.1)
-     - 179.3 (164.2 to 186.4)
-     - 148.1 (136.0 to 154.4)
+     - 234.1 (214.3 to 243.1)
+     - 179.4 (164.2 to 186.4)
+     - 148.2 (136.0 to 154.5)
    * - ``clk_core`` clock gates (12)
      - 154.9 (120.1 to 198.8)
      - 120.6 (94.2 to 152.5)
-     - 100.8 (78.9 to 125.9)
+     - 100.8 (79.0 to 125.9)
    * - ``ahb_hclk`` registers (90)
-     - 69.8 (69.4 to 70.4)
-     - 52.5 (51.8 to 53.3)
+     - 69.9 (69.4 to 70.4)
+     - 52.6 (51.8 to 53.3)
      - 42.5 (41.6 to 43.4)
 
 The register rows are from the sign-off run. The SRAM and clock gate rows were timed
@@ -273,11 +280,11 @@ What the chip must provide
      - 50%
      - 50%
    * - Smallest pulse at the pin, SS, high and low (Liberty model)
-     - 97 ps and 111 ps
+     - 97 ps and 112 ps
      - 52 ps and 54 ps
    * - Latency to balance against, SS, TT and FF
-     - 261.9, 199.6 and 164.2 ps
-     - 69.8, 52.5 and 42.5 ps
+     - 262.0, 199.7 and 164.3 ps
+     - 69.9, 52.6 and 42.5 ps
    * - Uncertainty inside the block's budgets, setup and hold
      - 21 ps and 8 ps
      - 120 ps and 8 ps
@@ -292,10 +299,10 @@ but hardly the skew inside the block. The Liberty models give the clock tree pat
 against the input transition, from 0 ps up. At SS both the earliest and the latest
 path grow by about 6 ps for each 20 ps of transition.
 
-Inside the block, the clock slew at register pins is 46.5 ps at TT (sign-off limit
-60 ps). The registers on port paths lie within 11.4 ps of the mean at SS, 9.7 ps at TT
+Inside the block, the clock slew at register pins is 46.7 ps at TT (sign-off limit
+60 ps). The registers on port paths lie within 11.3 ps of the mean at SS, 9.6 ps at TT
 and 9.8 ps at FF (``clocking.rst`` allows 30 ps), and any two registers joined by a
-path are within 26.5 ps of each other.
+path are within 30.0 ps of each other.
 
 The port budgets count from the mean clock arrival at the block's registers, not from
 the clock pin. A link input delay of 250 ps means that the data must be at the block's
@@ -303,8 +310,8 @@ pin 250 ps after the clock edge reaches the block's registers, taking that edge 
 their mean latency. The chip's own flops on these paths, the receiver's launching
 flops and the capturing flops on the primitive outputs, should therefore see the clock
 at that same latency. For example, at SS a clock edge that reaches the ``clk_core`` pin
-at time T reaches the block's registers at T + 261.9 ps. A receiver flop clocked at
-T + 261.9 ps has the whole 250 ps for its clock-to-output and wire. Clocked 30 ps
+at time T reaches the block's registers at T + 262.0 ps. A receiver flop clocked at
+T + 262.0 ps has the whole 250 ps for its clock-to-output and wire. Clocked 30 ps
 later, it has 220 ps. Clocked earlier, it eats into the hold margin instead, of which
 the block has little on the link inputs (next table).
 
@@ -332,15 +339,15 @@ in the other direction.
      - Hold slack at FF (ps)
    * - Links in
      - 250 ps input delay, BUFx4 driver
-     - 77.3 (``link_bc0``)
-     - 10.4
+     - 76.6 (``link_bc0``)
+     - 8.7 (``link_data[154]``)
    * - Primitives out
      - 360 ps output delay, 10 fF load
-     - 88.5
-     - 48.4
+     - 89.1
+     - 49.4
    * - AHB-Lite in, ``ahb_hresetn`` included
      - 1.6 ns input delay at 250 MHz
-     - 1914
+     - 1913
      - 9.1 (``ahb_hresetn``)
    * - AHB-Lite out
      - 1.6 ns output delay, 5 fF load
@@ -348,12 +355,12 @@ in the other direction.
      - 60.9
    * - Scan in, ``shift``
      - 2.0 ns input delay at 100 MHz
-     - 7723
-     - 8.2 (``scan_in[15]``)
+     - 7721
+     - 8.5 (``scan_in[15]``)
    * - Scan out, ``shift``
      - 2.0 ns output delay, 5 fF load
      - 7713
-     - 44.1
+     - 45.6
 
 The minimum delay of every port is zero, so hold at a port assumes that the data
 changes no earlier than the mean clock arrival. Paths between ``clk_core`` and
@@ -395,6 +402,14 @@ the rise completes normally. Earlier transfers end with ERROR, as does every tra
 while the core is in reset, so software starts after those five edges or repeats an
 access that ended with ERROR. The exact edges are in ``interface.rst``, section
 "Resets".
+
+A core reset also clears ``LINK_MASK`` (0x014, from release 1.2), so every link is
+taken again. Software writes the mask again after a core reset and before ``link_bc0``
+locks the timer. No frame of a masked link gets through in the meantime, because link
+words are ignored while the timer is unlocked. A fabric reset leaves the mask as it
+was, but a mask write that a fabric reset cut short may still complete in the core, so
+software reads ``LINK_MASK`` back after a fabric reset. The register is specified in
+``interface.rst``, section "Link mask".
 
 Power
 -----
@@ -499,7 +514,7 @@ from a simulation without cell delays, which leaves glitch power out.
      - 4
      - 23.6 (15.6 from Liberty, 8.0 estimated)
    * - Link unpackers (``links[*].unpacker``)
-     - 9,193
+     - 9,209
      - 3.75
    * - Alignment buffer logic (``links[*].buffer``)
      - 11,613
@@ -517,23 +532,24 @@ from a simulation without cell delays, which leaves glitch power out.
      - 8,962
      - 0.10
    * - Registers, bridge, slave and reset synchronizers
-     - 3,063
-     - 1.03
+     - 3,150
+     - 1.06
    * - Clock trees, with the 20 SRAM clock buffers
      - 629
-     - 6.32
+     - 6.33
    * - Repair, hold and port buffers and the ``scan_en`` tree at the top level
-     - 11,600
+     - 11,624
      - 0.54
    * - Total, estimate
-     - 85,191
+     - 85,318
      - 155.9
 
-The SRAMs take 134.4 mW and the logic 21.5 mW. The clock gates are counted with the
-cancel and sorter units that own them. Fillers, taps and row end cells (395,273) draw
-nothing. At 0.7 V the 155.9 mW are 222.7 mA on each rail, 11.1 mA per VDD bump and
-13.9 mA per VSS bump on average. How the current divides between the bumps was not
-measured.
+The SRAMs take 134.4 mW and the logic 21.6 mW. The clock gates are counted with the
+cancel and sorter units that own them, and the ECO's 127 cells with the link unpackers
+(16), the registers (87) and the top-level buffers (24). Fillers, taps and row end
+cells (394,772) draw nothing. At 0.7 V the 155.9 mW are 222.8 mA on each rail, 11.1 mA
+per VDD bump and 13.9 mA per VSS bump on average. How the current divides between the
+bumps was not measured.
 
 Static drop
 ~~~~~~~~~~~
@@ -548,7 +564,7 @@ own grid, bumps and pad vias, which come on top of the block's figures.
    * - Rail
      - Worst drop
      - Where
-     - Average over the 85,191 instances
+     - Average over the 85,318 instances
      - Left of 21 mV
    * - VDD
      - 15.0 mV (2.15%)
@@ -558,7 +574,7 @@ own grid, bumps and pad vias, which come on top of the block's figures.
    * - VSS
      - 14.2 mV (2.03%)
      - SRAM clock buffer of link 2, at (138.73, 151.74)
-     - 1.59 mV
+     - 1.60 mV
      - 6.8 mV
 
 Both rest on the estimated SRAM powers. With 20% more SRAM power the grid plan gives
@@ -572,9 +588,9 @@ Full scan has 16 chains. Every stage inverts, because the scan flop (SDFH) has o
 QN output, and the inverters on the scan paths between flops cancel out on every
 chain. A chain therefore inverts when its length is odd. The lengths were counted on
 the hand-off netlist, from each ``scan_out`` back to its ``scan_in``
-(``flow/integration_tables.py``). The scan shift simulation of the release
-(``tools/scan_shift.sh``, ``runs/2026-12-20_release.rst``) measured the same
-lengths and polarities.
+(``flow/integration_tables.py``). The scan shift simulation of release 1.2's
+netlist (``make scan-check-lm``, ``runs/2026-12-21_release12.rst``) measured the
+same lengths and polarities.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -587,17 +603,24 @@ lengths and polarities.
      - ``clk_core``
      - 930
      - same
-   * - 1 to 6, 8 to 14
+   * - 1 to 6, 8, 9, 11 to 14
      - ``clk_core``
      - 931
+     - inverted
+   * - 10
+     - ``clk_core``
+     - 947
      - inverted
    * - 15
      - ``ahb_hclk``
      - 88
      - same
 
-The chains hold 14,051 flops, every register of the block but the two flops of the
-core-in-reset flag, which have an asynchronous set and stay off the chains.
+The chains hold 14,067 flops, every register of the block but the two flops of the
+core-in-reset flag, which have an asynchronous set and stay off the chains. The ECO
+put each of the 16 ``LINK_MASK`` flops in front of the nearest flop of a ``clk_core``
+chain, and all of them landed on chain 10, which grew from 931 flops in release 1.1
+to 947. A pattern load therefore takes 16 more shifts.
 
 Shift
 ~~~~~
@@ -623,32 +646,34 @@ After reset
 
 Once both resets have acted, ``prim_valid``, ``prim_crossing`` and ``prim_data`` are
 zero, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The reset check of the
-release (``make reset-check`` and ``make reset-check-eco``, ``tools/xsim.sh``) shows
-these outputs known after reset in a four-state simulation of the RTL and of the final
-netlist, with its scan flops, clock gates and clock trees and the SRAM models. Two
-copies of the netlist with the data input of the ``prim_valid`` or of an AHB state
-register left open fail it (``make reset-check-bad``).
+release (``make reset-check-lm``, ``tools/xsim.sh``) shows these outputs known after
+reset in a four-state simulation of the patched RTL and of the final netlist, with its
+scan flops, clock gates and clock trees and the SRAM models. Two copies of the netlist
+with the data input of the ``prim_valid`` or of an AHB state register left open fail
+it (``make reset-check-bad``).
 
 Two groups of outputs stay unknown. ``ahb_hrdata`` has no reset and is unknown until
-the first read completes. In the layout every ``scan_out[i]`` is driven by the last flop
-of chain i, not by the RTL's constant zero, so in functional use it follows that flop.
-We ran the reset check's stimulus once more on the final netlist with every output
-watched, which the committed check does not do, because these outputs are data.
-Besides ``ahb_hrdata``, it found
-``scan_out[1]`` to ``scan_out[12]`` and ``scan_out[15]`` unknown over the 140 core
-cycles that the check watches, because those chains end on flops without a reset.
-Only ``scan_out[0]``, ``[13]`` and ``[14]`` were known. The chip must not use
-``scan_out`` outside test, and its own four-state simulation will see these bits
-unknown.
+the first read completes. In the layout every ``scan_out[i]`` is driven by the last
+flop of chain i, not by the RTL's constant zero, so in functional use it follows that
+flop. We ran the reset check's stimulus once more on release 1.1's final netlist with
+every output watched, which the committed check does not do, because these outputs are
+data. Besides ``ahb_hrdata``, it found ``scan_out[1]`` to ``scan_out[12]`` and
+``scan_out[15]`` unknown over the 140 core cycles that the check watches, because
+those chains end on flops without a reset. Only ``scan_out[0]``, ``[13]`` and ``[14]``
+were known. The link-mask ECO left the last flop of every chain in place, so release
+1.2 drives the same outputs from the same flops. The chip must not use ``scan_out``
+outside test, and its own four-state simulation will see these bits unknown.
 
 Views
 -----
 
-``make pin-eco`` builds release 1.1's hand-off views from the ECO's layout into
-``build/mpu_pin_eco/views``, with the merged GDS as ``build/mpu_pin_eco/6_final.gds``.
-``make views`` and ``make gds`` build release 1.0's the same way into ``build/mpu``,
-by the same rules. None of them is kept in the repository. The SRAMs have no layout in the kit, so
-they are empty cells in the GDS and must be replaced by the chip's SRAM layout.
+``make link-mask-eco`` builds release 1.2's hand-off views from the ECO's layout into
+``build/mpu_link_mask/views``, with the merged GDS as
+``build/mpu_link_mask/6_final.gds``. ``make pin-eco`` builds release 1.1's the same
+way into ``build/mpu_pin_eco``, and ``make views`` and ``make gds`` build release
+1.0's into ``build/mpu``, by the same rules. None of them is kept in the repository.
+The SRAMs have no layout in the kit, so they are empty cells in the GDS and must be
+replaced by the chip's SRAM layout.
 
 .. list-table::
    :header-rows: 1
@@ -660,39 +685,40 @@ they are empty cells in the GDS and must be replaced by the chip's SRAM layout.
    * - GDS
      - ``6_final.gds``
      - none
-     - ``make gds-check`` on every GDS written: nothing in the notch or outside
-       the die, nothing above M7, no empty cell but the SRAMs. ``make gds-case``
-       shows six damaged copies failing (``runs/2026-12-20_views_gds.rst``).
-       Sign-off's DRC and LVS on the same file.
+     - The checks of ``make gds-check``, which make also runs on every GDS that it
+       writes: nothing in the notch or outside the die, nothing above M7, no empty
+       cell but the SRAMs. ``make gds-case`` shows six damaged copies failing
+       (``runs/2026-12-20_views_gds.rst``). Sign-off's DRC and LVS on the same file.
    * - LEF abstract
      - ``mpu.lef``
      - none
-     - ``make lef-check-eco`` (``make lef-check`` for release 1.0): pins equal
-       to the final DEF, obstructions against the routed layout, and a stand-in
-       receiver that fills the notch, routed to the block by the layout tool and
-       by OpenROAD with no violation. ``make lef-check-bad`` shows six faulty
-       copies failing (``runs/2026-12-20_views_lef.rst``,
-       ``runs/2026-12-20_pin_eco_notch.rst``).
+     - ``make lef-check-lm`` (``make lef-check-eco`` and ``make lef-check`` for
+       releases 1.1 and 1.0): pins equal to the final DEF, obstructions against the
+       routed layout, and a stand-in receiver that fills the notch, routed to the
+       block by the layout tool and by OpenROAD with no violation.
+       ``make lef-check-bad`` shows six faulty copies failing
+       (``runs/2026-12-20_views_lef.rst``, ``runs/2026-12-20_pin_eco_notch.rst``).
    * - Liberty timing models
      - ``mpu_slow.lib``, ``mpu_typical.lib``, ``mpu_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - ``make views-timing``: port slack in a chip-level view, in both modes,
+     - ``make views-timing-lm``: port slack in a chip-level view, in both modes,
        within 5 ps of sign-off's at each corner. Each header states the SRAM
        estimate (``runs/2026-12-20_views_timing.rst``).
    * - Netlist
      - ``mpu.v``
      - none
-     - ``make views-timing``, with the SPEF and SDC below. The final netlist
-       that it is written from is proved equal to the RTL (``make equiv``).
+     - ``make views-timing-lm``, with the SPEF and SDC below. The final netlist
+       that it is written from is proved equal to the patched RTL
+       (``make equiv-lm``).
    * - SPEF
      - ``mpu.spef``
      - one RC corner for all three, from the seven-metal extraction rules
-     - Equal to sign-off's extraction. ``make views-timing``: worst setup and
+     - Equal to sign-off's extraction. ``make views-timing-lm``: worst setup and
        hold of each mode and corner within 3 ps of sign-off's.
    * - SDC
      - ``mpu_func.sdc``, ``mpu_shift.sdc``
      - none
-     - ``make views-timing``, as for the SPEF
+     - ``make views-timing-lm``, as for the SPEF
 
 The Liberty models were written from the functional constraints without the port
 drivers (``mpu_func_model.sdc`` beside them), since the clock port's driving cell
@@ -714,29 +740,30 @@ carries no shape at all, so the receiver's cells and wires can use it on every
 layer. The pins are those of the final layout, exactly as placed, with VDD and VSS
 on their M7 straps.
 
-A chip router reaches a signal pin through an opening in the obstruction of the
-pin's layer. Every signal pin of release 1.1 ends on the outline, so nothing lies
-in front of it. The opening is the pin grown by the layer's spacing (0.024 um on M4
-and M5) on both sides and behind its inner end, and by 0.048 um behind the inner
-end of an M4 pin. OpenROAD's detailed router needs that on M4, which is the reach of
-the layer's end-of-line keep-out. With 0.024 um there it found no access point on
-the left edge pins (DRT-0073), and with the left edge mended it left Lef58EolKeepOut
-markers at the inner end of 62 link pins. On M5 the spacing is kept, because three
-VSS straps of the block end 0.072 um below link pins on the horizontal notch edge,
-and a deeper opening would come within the wide-metal spacing of their ends.
+A chip router reaches a signal pin through an opening in the obstruction of the pin's
+layer. From release 1.1 on, every signal pin ends on the outline, so nothing lies in
+front of it. The opening is the pin grown by the layer's spacing (0.024 um on M4 and
+M5) on both sides and behind its inner end, and by 0.048 um behind the inner end of an
+M4 pin. OpenROAD's detailed router needs that on M4, which is the reach of the layer's
+end-of-line keep-out. With 0.024 um there it found no access point on the left edge
+pins (DRT-0073), and with the left edge mended it left Lef58EolKeepOut markers at the
+inner end of 62 link pins. On M5 the spacing is kept, because three VSS straps of the
+block end 0.072 um below link pins on the horizontal notch edge, and a deeper opening
+would come within the wide-metal spacing of their ends.
 
 On M4 and M5 the obstruction has a design-rule width of 0.024 um. Without it the
 router takes the obstruction as wide metal and keeps 0.072 um from it, and no wire
-fits beside the pin. We do not widen the openings instead, because the block has
-wires of its own on the tracks beside some pins. Even 0.025 um beside each pin would
-uncover 106 of their shapes. Supply pins get no opening, because the bumps reach them
-from the pad layer above M7. Cut layers are not obstructed, because the metal on both
-sides of every via is.
+fits beside the pin. We do not widen the openings instead, because the block has wires
+of its own on the tracks beside some pins. In release 1.1's layout, even 0.025 um
+beside each pin would have uncovered 106 of their shapes. Supply pins get no opening,
+because the bumps reach them from the pad layer above M7. Cut layers are not
+obstructed, because the metal on both sides of every via is.
 
 Release 1.0's link pins stand 0.144 um inside the notch edge, so each of them gets a
 slot 0.072 um wide and 0.36 um deep, carried out to the outline. That abstract keeps
 the layer's spacing behind every pin and is rebuilt unchanged, because only the
-release 1.1 build passes ``--end-spacing M4=0.048`` to ``flow/abstract_lef.py``.
+builds of releases 1.1 and 1.2 pass ``--end-spacing M4=0.048`` to
+``flow/abstract_lef.py``.
 
 The L is given as rectangles: two on each layer without pins, and 1,790 on M4
 and 273 on M5 around the openings. The OVERLAP layer cannot state it, because the
@@ -746,9 +773,11 @@ undefined layer and then drops every obstruction of the macro. Placement checks
 block in the notch as an overlap, so the chip should judge the notch by routing
 checks, not by those.
 
-``make lef-check-eco`` checks release 1.1's abstract three ways, ``make lef-check``
-does the same for release 1.0, and ``make lef-check-bad`` shows that they reject
-faulty copies. ``make signoff`` runs the first two, and CI runs none of them.
+``make lef-check-lm`` checks release 1.2's abstract three ways against its own
+layout, ``make lef-check-eco`` and ``make lef-check`` do the same for releases 1.1
+and 1.0, and ``make lef-check-bad`` shows that they reject faulty copies.
+``make signoff`` runs the first, ``make signoff-1.1`` and ``make signoff-1.0`` the
+other two, and CI runs none of them.
 
 .. list-table::
    :header-rows: 1
@@ -773,20 +802,19 @@ faulty copies. ``make signoff`` runs the first two, and CI runs none of them.
 
 The test top is the bounding box of the L grown by 8.64 um to the left and below,
 which is a whole number of every layer's track pitch and of the rows, so the top's
-tracks fall on the block's. A port of the top on the die's edge faces each of the
-781 pins on the left edge and the 125 on the bottom edge, on the pin's layer and
-track. For release 1.1 the stand-in (``link_receiver.lef``, written into the build
+tracks fall on the block's. A port of the top on the die's edge faces each of the 781
+pins on the left edge and the 125 on the bottom edge, on the pin's layer and track.
+From release 1.1 on, the stand-in (``link_receiver.lef``, written into the build
 folder by ``tests/cases/link_receiver.py --gap 0 --facing 6_final.def``) fills the
-notch exactly, x = 149.04 to 223.56 um and y = 87.48 to 174.96 um. It has an
-output pin on the track of each link pin, in lane order. Its pins stand 0.192 um
-back from its own edge, with M4 and M5 open in between, as a block's pins often
-do. Each router must then draw every link across the shared edge, where pins that
-touched would be joined by abutment and leave nothing to route. The stand-in keeps
-its other layers 0.072 um (the wide-metal spacing) from the shared edges, because
-the abstract obstructs every layer up to them. With its obstructions on the edges,
-the layout tool marked the touching obstructions as 10 shorts. The receiver's own
-abstract must likewise keep its shapes, other than the link wires, that far from
-the notch edges.
+notch exactly, x = 149.04 to 223.56 um and y = 87.48 to 174.96 um. It has an output
+pin on the track of each link pin, in lane order. Its pins stand 0.192 um back from
+its own edge, with M4 and M5 open in between, as a block's pins often do. Each router
+must then draw every link across the shared edge, where pins that touched would be
+joined by abutment and leave nothing to route. The stand-in keeps its other layers
+0.072 um (the wide-metal spacing) from the shared edges, because the abstract
+obstructs every layer up to them. With its obstructions on the edges, the layout tool
+marked the touching obstructions as 10 shorts. The receiver's own abstract must
+likewise keep its shapes, other than the link wires, that far from the notch edges.
 
 The layout tool builds the test top and writes it as DEF. Then the layout tool and
 OpenROAD each route it in a session of their own, OpenROAD from the LEF and DEF
@@ -812,12 +840,13 @@ horizontal width and spacing (M4.W.5 and M4.S.2).
 or beyond the die, on any layer and datatype, on a shape above M7, and on an empty
 cell other than the two SRAMs. A shape that only touches the notch's edge, as the
 link pins do, passes. ``make gds-case`` shows each of those failures on damaged
-copies of the final GDS. On the final GDS the outline check prints:
+copies of the final GDS. On release 1.2's GDS, which make checks before it takes
+its final name, the outline check prints:
 
 .. code-block:: text
 
-   gds_outline: PASS build/mpu/6_final.gds, top cell mpu: no shape in the notch
-   (149.04,87.48;223.56,174.96) um or outside the die on 38 layers; 192 cells,
+   gds_outline: PASS build/mpu_link_mask/6_final.gds.part, top cell mpu: no shape in
+   the notch (149.04,87.48;223.56,174.96) um or outside the die on 38 layers; 192 cells,
    empty: fakeram7_128x64 (16 placed), fakeram7_256x32 (4 placed); SRAMs drawn: none
 
 Timing views
@@ -845,10 +874,9 @@ global ones (``mpu_inst`` stands for the chip's instance):
    set_timing_derate -early -cell_check 1.0 [get_cells mpu_inst]
    set_timing_derate -late -cell_check 1.0 [get_cells mpu_inst]
 
-The chip's own wires up to the block's pins keep the chip's derates. We timed
-the models once that way, with 5% on every cell, wire and check of the chip view
-and the instance set to 1, and every port group stayed within 0.66 ps of the
-flat netlist.
+The chip's own wires up to the block's pins keep the chip's derates. We timed release
+1.1's models once that way, with 5% on every cell, wire and check of the chip view and
+the instance set to 1, and every port group stayed within 0.66 ps of the flat netlist.
 
 The layout tool writes the derates into the setup and hold arcs, the minimum
 period and the minimum pulse width, but its clock-to-output arcs and clock tree
@@ -865,48 +893,72 @@ balancing, take the mean latencies of `Clocks`_, which lie between the two.
 The other way round, a model with no derate at all and the chip derating the
 instance, cannot give sign-off's figures. A setup arc adds a late data path to
 an early clock path, and no single factor on the finished check restores both.
-Timed that way, the models came out up to 27.6 ps optimistic at SS on the link
-inputs, and still 26.6 ps with the instance's checks derated as well.
+Timed that way, release 1.1's models came out up to 27.6 ps optimistic at SS on the
+link inputs, and still 26.6 ps with the instance's checks derated as well.
 
 The port budgets count from a reference register near the mean clock arrival,
 named in the SDC of each mode. OpenSTA takes that register's late arrival for
 setup and its early arrival for hold, at inputs and outputs alike. With the
-hand-off views these are:
+hand-off views of release 1.2 these are:
 
-.. list-table:: Reference register arrival, early and late (ps), ``make views-timing``
+.. list-table:: Reference register arrival, early and late (ps), ``make views-timing-lm``
    :header-rows: 1
 
    * - Clock
      - SS
      - TT
      - FF
-   * - ``clk_core`` (``cancel.in_window[101]``)
-     - 240.7 and 283.0
-     - 184.4 and 215.5
-     - 152.5 and 177.3
-   * - ``ahb_hclk`` (``slave.hrdata[11]``)
-     - 64.4 and 75.2
-     - 48.4 and 56.4
-     - 39.2 and 45.4
+   * - ``clk_core`` (``links[7].buffer.slot_count[60]``)
+     - 241.8 and 282.1
+     - 186.4 and 216.3
+     - 154.7 and 178.9
+   * - ``ahb_hclk`` (``slave.hrdata[15]``)
+     - 64.5 and 75.3
+     - 48.6 and 56.5
+     - 39.4 and 45.6
 
 A chip that captures the outputs with its own variation, early for setup and
 late for hold, sees them tighter than the block's sign-off by the difference of
-the two, 42 ps on ``clk_core`` at SS and 25 ps at FF. Sign-off's output
+the two, 40 ps on ``clk_core`` at SS and 24 ps at FF. Sign-off's output
 slacks (see `Port budgets and margins`_) cover that.
 
 The SPEF is one extraction for every corner, because the seven-metal rules hold a
-single process corner. It is the extraction that sign-off runs, OpenROAD's with
-those rules and the platform's via resistances, and equals sign-off's SS, TT and
-FF files but for the date line. ``make views-timing`` times the netlist with the
-SPEF and each mode's SDC, and each model in a chip-level view of its ports
-(``checks/chip_func.sdc``, ``checks/chip_shift.sdc``), in OpenSTA alone, and
-compares them with the whole sign-off run (``runs/2026-12-20_views_timing.rst``).
-The chip view applies no derate to the model. On release 1.0's layout and on the
-ECO's alike, every port group of both modes agrees with sign-off within 1.40 ps at
-every corner, and with the flat netlist within 0.63 ps, and the netlist with its
-SPEF and SDC within 1.55 ps. A model whose clock-to-output arcs lack
-the derates is refused, because its output slack comes out up to 24.7 ps too
+single process corner. It is the extraction that sign-off runs, OpenROAD's with those
+rules and the platform's via resistances, and equals sign-off's SS, TT and FF files
+but for the date line.
+
+``make views-timing-lm`` times the netlist with the SPEF and each mode's SDC, and each
+model in a chip-level view of its ports (``checks/chip_func.sdc``,
+``checks/chip_shift.sdc``), in OpenSTA alone. It compares them with the whole sign-off
+run of the same layout (``runs/2026-12-20_views_timing.rst``), and
+``make views-timing-eco`` and ``make views-timing`` do the same for releases 1.1 and
+1.0. The chip view applies no derate to the model. A model whose clock-to-output arcs
+lack the derates is refused, because its output slack comes out up to 24.7 ps too
 large (``runs/2026-12-20_model_derates.rst``).
+
+.. list-table:: Hand-off views against sign-off, largest difference over both modes and all corners (ps)
+   :header-rows: 1
+
+   * - Comparison
+     - Allowed
+     - Release 1.1
+     - Release 1.2
+   * - Netlist with SPEF and SDC against sign-off, worst setup and hold
+     - 3
+     - 1.55
+     - 2.03 (FF, ``func`` setup)
+   * - Models against sign-off's port paths
+     - 5
+     - 1.40
+     - 3.22 (FF, ``clk_core`` input hold)
+   * - Models against the flat netlist
+     - 2
+     - 0.63
+     - 0.63
+
+Most of the growth from release 1.1 comes from the reference register of release 1.2's
+SDCs. Its arrival midway between early and late lies 1.7 ps after sign-off's mean at
+TT and 2.6 ps after it at FF.
 
 What was not measured
 ---------------------
@@ -934,7 +986,7 @@ latencies by ``flow/clock_latency.tcl``, one corner and mode per session:
 
 .. code-block:: sh
 
-   python3 flow/integration_tables.py --views build/mpu_pin_eco/views \
-       --def build/mpu_pin_eco/6_final.def --signoff build/signoff/mpu_pin_eco
-   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu_pin_eco CORNER=slow MODE=func \
+   python3 flow/integration_tables.py --views build/mpu_link_mask/views \
+       --def build/mpu_link_mask/6_final.def --signoff build/signoff/mpu_link_mask
+   PLATFORM_DIR=build/platform/asap7_7m RESULTS_DIR=build/mpu_link_mask CORNER=slow MODE=func \
        sta -no_splash -exit flow/clock_latency.tcl

@@ -285,10 +285,16 @@ when a crossing takes other than 35 cycles or the cancel-and-sort latency exceed
        error per cycle. A core reset that clears the mask.
      - 12,292
 
-With the ``link_mask`` run the bench has eleven runs. Sign-off's bench, coverage and
-mutant checks on the copy (``--only lock,design,bench,coverage,mutants``) passed, with
-4.7 s of RTL simulation, 100% of lines (633 of 633), 99.59% of branches (241 of 242)
-and 30 of 30 and 20 of 20 mutants caught.
+With the ``link_mask`` run the bench has eleven runs, 4.7 s of RTL simulation in
+all. In the release run of release 1.2 (``runs/2026-12-21_release12.rst``) every run
+passed on the patched RTL and in gate-level simulation of both netlists, the runs
+covered 100% of the lines (633 of 633) and 99.6% of the branches (241 of 242), and
+30 of 30 and 20 of 20 mutants were caught. The one branch not reached is the
+``scan_mode`` bypass of the reset synchronizer. Sign-off's draw of mutants held no
+mutant of the mask logic itself, so nine were made by hand (the mask register
+without its reset, writes from the counter pages, one link's mask input stuck at 0 or
+1, and 0x014 decoded as ``<= 7`` or ``<= 4``), and the ``link_mask`` run failed on
+each of them. They were run once and are not kept as planted faults.
 
 The case of one write and a header in the same cycle cannot be placed from the
 ports, because the bus latency is not fixed. The run checks instead that each frame

@@ -219,3 +219,43 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass; notch test 0 with each router
      - 85,191
      - 12,635
+   * - Link-mask ECO, first route, frozen and logic checks only (`record <2026-12-21_link_mask.rst>`__)
+     - ccac9f7 with the script before 49b8420
+     - ECO routed; sign-off ``frozen``, ``equiv``, ``rtl`` pass, ``goals`` fail: 544 nets routed against at most 300
+     - +17.5 (flow)
+     - 0
+     - +7.8 (flow)
+     -
+     - 0 router markers
+     - 85,318
+     -
+   * - Link-mask ECO, pins held apart from the router, sign-off without the bench (`record <2026-12-21_link_mask.rst>`__)
+     - 49b8420
+     - sign-off, fails ``electrical`` (slew 0.3313 ns on a trunk of the scan enable tree)
+     - +24.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass; 255 nets routed
+     - 85,316
+     - 12,650
+   * - Link-mask ECO, new loads on tree leaves, whole sign-off run (`record <2026-12-21_link_mask.rst>`__)
+     - 9d0c2b8
+     - sign-off, 30 checks pass, record has no row yet
+     - +24.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass; 294 nets routed
+     - 85,318
+     - 12,650
+   * - Release 1.2: ``make signoff`` from a clean checkout (releases 1.0 and 1.1 rebuilt byte for byte, the link-mask ECO, its sign-off and checks), then ``--release`` (`record <2026-12-21_release12.rst>`__)
+     - 04de6b3
+     - sign-off, SIGNOFF PASS with ``--record`` and with ``--release``; 13 of 13 steps
+     - +24.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass; notch test 0 with each router; 127 cells added, 294 nets routed
+     - 85,318
+     - 12,650

@@ -17,6 +17,24 @@ mpu,setup_slack_ns,0.027381
 mpu,synth_cells,74237
 mpu,timed_endpoints,59665
 mpu,wire_length_um,704192
+mpu_link_mask,bench_cancel_sort_latency_cycles,12
+mpu_link_mask,bench_crossing_cycles,35
+mpu_link_mask,bench_segments_per_crossing,128
+mpu_link_mask,bench_traffic_begin_ns,4169
+mpu_link_mask,bench_traffic_end_ns,5428
+mpu_link_mask,cell_area_um2,12650.4
+mpu_link_mask,core_area_um2,38257.9
+mpu_link_mask,die_area_um2,39114.1
+mpu_link_mask,excepted_endpoints,6002
+mpu_link_mask,exceptions,16
+mpu_link_mask,hold_slack_ns,0.00845
+mpu_link_mask,max_delays_ns,0.7127
+mpu_link_mask,period_ns,0.7127
+mpu_link_mask,power_mw,155.927
+mpu_link_mask,setup_slack_ns,0.024649
+mpu_link_mask,synth_cells,74276
+mpu_link_mask,timed_endpoints,59729
+mpu_link_mask,wire_length_um,706750
 mpu_pin_eco,bench_cancel_sort_latency_cycles,12
 mpu_pin_eco,bench_crossing_cycles,35
 mpu_pin_eco,bench_segments_per_crossing,128
