@@ -67,10 +67,11 @@ LM_SOURCE := $(LM_BUILD)/source
 LM_SYNTH := $(LM_BUILD)/synth
 LM_PATCHES := eco/link_mask/design.patch eco/link_mask/rtl.patch eco/link_mask/bench.patch eco/link_mask/model.patch
 
-$(LM_SOURCE)/design.json: design.json $(RTL) $(wildcard tb/*.sv model/*.py) $(LM_PATCHES)
+$(LM_SOURCE)/design.json: releases/1.0/design.json $(RTL) $(wildcard tb/*.sv model/*.py) $(LM_PATCHES)
 	rm -rf $(LM_SOURCE) $(LM_SOURCE).part
 	mkdir -p $(LM_SOURCE).part
-	cp -r design.json rtl tb model $(LM_SOURCE).part/
+	sed 's|"releases/1.0/rtl/|"rtl/|' releases/1.0/design.json > $(LM_SOURCE).part/design.json
+	cp -r releases/1.0/rtl tb model $(LM_SOURCE).part/
 	for patch in $(LM_PATCHES); do patch -p1 -s -d $(LM_SOURCE).part < $$patch || exit 1; done
 	mv $(LM_SOURCE).part $(LM_SOURCE)
 
@@ -79,7 +80,7 @@ link-mask-source: $(LM_SOURCE)/design.json
 
 ifneq ($(BUILD),$(LM_BUILD))
 # The copy follows from the sources and the patches, which the checksums take.
-$(INPUTS)/link_mask_synth.sum: design.json $(RTL) $(LM_PATCHES) constraints/mpu_func.sdc tools/synth.tcl \
+$(INPUTS)/link_mask_synth.sum: releases/1.0/design.json $(RTL) $(LM_PATCHES) constraints/mpu_func.sdc tools/synth.tcl \
 		tools/synth_patched.tcl $(PLATFORM)/files.tcl
 $(LM_SYNTH)/1_synth.v: $(INPUTS)/link_mask_synth.sum | $(LM_SOURCE)/design.json
 	mkdir -p $(LM_SYNTH)/logs

@@ -48,7 +48,7 @@
   "bench": {
     "top": "mpu_tb",
     "files": [
-      "tb/mpu_tb.sv"
+      "build/mpu_link_mask/source/tb/mpu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,11 +65,12 @@
       "+test=cancel",
       "+test=random",
       "+test=ahb",
-      "+test=reset_race"
+      "+test=reset_race",
+      "+test=link_mask"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/mpu_model.py",
+  "model": "build/mpu_link_mask/source/model/mpu_model.py",
   "macros": [
     "fakeram7_128x64",
     "fakeram7_256x32"

@@ -52,7 +52,7 @@ module ahb_slave
 
   assign take = hsel && hready && htrans[1];
   assign register_page = haddr[11:7] == 5'd0;
-  assign mapped = haddr[12] || (register_page && (haddr[6] || haddr[5] || haddr[4:2] <= 3'd4));
+  assign mapped = haddr[12] || (register_page && (haddr[6] || haddr[5] || haddr[4:2] <= 3'd5));
   assign read_only = haddr[12:2] == ADDR_INFO[12:2] || haddr[12:2] == ADDR_STATUS[12:2];
   assign bad_transfer = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || (hwrite && read_only);
 

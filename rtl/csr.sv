@@ -36,7 +36,8 @@ module csr
   output logic [PHI_WINDOW_BITS-1:0] phi_window,
   output logic [ETA_WINDOW_BITS-1:0] eta_window,
   output logic [WEIGHT_BITS-1:0] phi_weight,
-  output logic [WEIGHT_BITS-1:0] eta_weight
+  output logic [WEIGHT_BITS-1:0] eta_weight,
+  output logic [LINKS-1:0] link_mask
 );
 
   localparam int COUNTER_BITS = 16;
@@ -80,6 +81,15 @@ module csr
         default: begin
         end
       endcase
+    end
+  end
+
+  // Link mask
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_mask <= '0;
+    end else if (register_write && !segments_page && !error_page && access_address[2:0] == ADDR_LINK_MASK[4:2]) begin
+      link_mask <= access_write_data[LINKS-1:0];
     end
   end
 
@@ -183,6 +193,9 @@ module csr
         ADDR_STATUS[4:2]: begin
           register_data[0] = locked;
           register_data[1] = suppressing;
+        end
+        ADDR_LINK_MASK[4:2]: begin
+          register_data[LINKS-1:0] = link_mask;
         end
         default: begin
         end

@@ -3,6 +3,8 @@
 // header checks finish one cycle after the header word, before any segment can be
 // written, and the CRC word decides the commit in the cycle it sits in the input
 // register, so a commit just before a release is always seen by that release.
+// A start-of-frame word that finds the link masked opens no frame, so the rest of
+// that frame finds nothing open and is dropped.
 module link_unpacker
   import mpu_pkg::*;
 #(
@@ -13,6 +15,7 @@ module link_unpacker
   input  logic [15:0] link_data,
   input  logic link_valid,
   input  logic link_sof,
+  input  logic masked,
   input  logic [11:0] crossing,
   input  logic [3:0] sequence_number,
   input  logic [3:0] depth,
@@ -145,7 +148,7 @@ module link_unpacker
       segment_index <= 4'd0;
       word_index <= 2'd0;
     end else begin
-      header_pending <= header_word;
+      header_pending <= header_word && !masked;
       frame_open <= frame_active && !header_word && !crc_word;
       if (header_word) begin
         segment_index <= 4'd0;

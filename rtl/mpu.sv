@@ -112,6 +112,7 @@ module mpu
   logic [LINKS-1:0][3:0] commit_count;
   logic [LINKS-1:0][63:0] read_segment;
   logic [LINKS-1:0] read_valid;
+  logic [LINKS-1:0] link_mask;
 
   for (genvar link = 0; link < LINKS; link++) begin : links
     logic write_valid;
@@ -130,6 +131,7 @@ module mpu
       .link_data(link_data[link*WORD_BITS +: WORD_BITS]),
       .link_valid(link_valid[link]),
       .link_sof(link_sof[link]),
+      .masked(link_mask[link]),
       .crossing(crossing),
       .sequence_number(sequence_number),
       .depth(depth),
@@ -370,7 +372,8 @@ module mpu
     .phi_window(phi_window),
     .eta_window(eta_window),
     .phi_weight(phi_weight),
-    .eta_weight(eta_weight)
+    .eta_weight(eta_weight),
+    .link_mask(link_mask)
   );
 
 endmodule

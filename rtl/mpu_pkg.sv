@@ -75,6 +75,7 @@ package mpu_pkg;
   localparam logic [12:0] ADDR_WINDOW = 13'h008;
   localparam logic [12:0] ADDR_WEIGHT = 13'h00C;
   localparam logic [12:0] ADDR_STATUS = 13'h010;
+  localparam logic [12:0] ADDR_LINK_MASK = 13'h014;
   localparam logic [12:0] ADDR_ERR_BASE = 13'h020;
   localparam logic [12:0] ADDR_SEGMENTS_BASE = 13'h040;
   localparam logic [12:0] ADDR_LUT_BASE = 13'h1000;

@@ -1,5 +1,5 @@
 include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml"]
-design = "design.json"
+design = "releases/1.0/design.json"
 
 # Release 1.0, as routed by the flow
 [files]

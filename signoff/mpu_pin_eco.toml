@@ -1,5 +1,5 @@
 include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml"]
-design = "design.json"
+design = "releases/1.0/design.json"
 
 # Release 1.1: release 1.0 with the link pins carried out to the notch edges by
 # the metal-only ECO eco/pin_eco.tcl
