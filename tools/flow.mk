@@ -10,12 +10,20 @@ PYTHON ?= python3
 # Layout runs stay on eight cores, pinned, one at a time
 LAYOUT_CPUS ?= 0-7
 LAYOUT_THREADS ?= 8
-LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) \
+LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
 
+# Release 1.0's sources and synthesis by default. Release 2.0 names its own
+# design, synthesis script and flow variant (Makefile).
+DESIGN_JSON ?= releases/1.0/design.json
+SYNTH_SCRIPT ?= tools/synth_patched.tcl
+SYNTH_SCRIPTS ?= tools/synth.tcl tools/synth_patched.tcl
+FLOW_VARIANT ?=
+export DESIGN_JSON
+
 LOGS = $(BUILD)/logs
-RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SETTINGS = flow/settings.tcl flow/floorplan.cfg
+RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_SETTINGS = flow/settings.tcl flow/settings_lp.tcl flow/floorplan.cfg
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Stages redo when the content of an input changes, not its date. Each stage
@@ -34,28 +42,30 @@ FORCE:
 $(PLATFORM)/files.tcl: flow/platform.tcl
 	tclsh flow/platform.tcl $(PLATFORM)
 
-$(INPUTS)/1_synth.sum: design.json $(RTL) constraints/mpu_func.sdc tools/synth.tcl $(PLATFORM)/files.tcl
+$(INPUTS)/1_synth.sum: $(DESIGN_JSON) $(RTL) constraints/mpu_func.sdc $(SYNTH_SCRIPTS) $(PLATFORM)/files.tcl
 $(BUILD)/1_synth.v: $(INPUTS)/1_synth.sum
 	mkdir -p $(LOGS)
-	$(SYNTHESIS) --run-record $(LOGS)/1_synth.json tools/synth.tcl $(PLATFORM) $(BUILD) \
+	$(SYNTHESIS) --run-record $(LOGS)/1_synth.json $(SYNTH_SCRIPT) $(PLATFORM) $(BUILD) $(DESIGN_JSON) \
 		> $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	cp constraints/mpu_func.sdc $(BUILD)/1_synth.sdc
 
 $(INPUTS)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW_SETTINGS) flow/floorplan.tcl flow/macros.tcl \
-		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+		$(wildcard flow/notch_pins.tcl)
 $(BUILD)/2_floorplan.odb: $(INPUTS)/2_floorplan.sum
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 
 $(INPUTS)/3_place.sum: $(BUILD)/2_floorplan.odb $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/place.tcl \
-		flow/scan_stitch.tcl
+		flow/scan_stitch.tcl $(wildcard flow/spares.tcl)
 $(BUILD)/3_place.odb: $(INPUTS)/3_place.sum
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/3_place.log; exit 1)
 
-$(INPUTS)/4_cts.sum: $(BUILD)/3_place.odb $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/cts.tcl constraints/mpu_func.sdc
+$(INPUTS)/4_cts.sum: $(BUILD)/3_place.odb $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/cts.tcl constraints/mpu_func.sdc \
+		$(wildcard flow/scan_order.tcl)
 $(BUILD)/4_cts.odb: $(INPUTS)/4_cts.sum
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null \
