@@ -112,6 +112,33 @@ link-mask-eco: $(LM_BUILD)/6_final.odb $(LM_SYNTH)/1_synth.v
 	$(MAKE) --no-print-directory BUILD=$(LM_BUILD) -o $(LM_BUILD)/6_final.odb \
 		$(LM_BUILD)/6_final.gds $(LM_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(LM_BUILD)/%)
 
+# Release 2.0: the low-power respin of release 1.2, from its own RTL (rtl/,
+# design.json) through every stage of the flow into its own folder, with the
+# synthesis script and layout settings of the respin. Its bench is release
+# 1.2's, which make link-mask-source writes.
+LP_BUILD := build/$(DESIGN)_lp
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=design.json \
+	SYNTH_SCRIPT=tools/synth_lp.tcl SYNTH_SCRIPTS=tools/synth_lp.tcl FLOW_VARIANT=lp
+
+.PHONY: lp-synth lp-place lp-cts lp-route lp-final lp
+lp-synth:
+	$(LP_MAKE) $(LP_BUILD)/1_synth.v
+
+lp-place:
+	$(LP_MAKE) $(LP_BUILD)/3_place.odb
+
+lp-cts:
+	$(LP_MAKE) $(LP_BUILD)/4_cts.odb
+
+lp-route:
+	$(LP_MAKE) $(LP_BUILD)/5_route.odb
+
+lp-final:
+	$(LP_MAKE) $(LP_BUILD)/6_final.odb
+
+lp: link-mask-source
+	$(LP_MAKE) $(LP_BUILD)/6_final.gds $(LP_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(LP_BUILD)/%)
+
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb
 	$(PYTHON) checks/floorplan_check.py --def $(BUILD)/3_place.def --netlist $(BUILD)/1_synth.v --platform $(PLATFORM)

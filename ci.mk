@@ -61,17 +61,20 @@ vt-check: $(BUILD)/6_final.odb
 	$(PYTHON) checks/vt_mix.py $(BUILD)/6_final.def
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
-# project's own checks, on the layout that ships now (release 1.2). Releases
-# 1.0 and 1.1 are rebuilt byte for byte as its inputs, and their own sign-off
-# runs stay as make signoff-1.0 and make signoff-1.1.
-SIGNOFF_STEPS := gds pin-eco release-inputs link-mask-eco lef-check-lm full-signoff-lm views-timing-lm \
-	floorplan-check-lm flow-gate-lm equiv-lm scan-check-lm reset-check-lm vt-check-lm
+# project's own checks, on the layout that ships now (release 2.0). Releases
+# 1.0, 1.1 and 1.2 are rebuilt byte for byte first, since the frozen check
+# compares with release 1.2, and their own sign-off runs stay as make
+# signoff-1.0, signoff-1.1 and signoff-1.2.
+SIGNOFF_STEPS := gds pin-eco link-mask-eco release-inputs lp lef-check-lp full-signoff-lp views-timing-lp \
+	floorplan-check-lp flow-gate-lp equiv-lp scan-check-lp reset-check-lp vt-check-lp cell-count-lp
 SIGNOFF_STEPS_1.0 := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check \
 	reset-check vt-check
 SIGNOFF_STEPS_1.1 := pin-eco lef-check-eco full-signoff-eco views-timing-eco equiv-eco scan-check-eco \
 	reset-check-eco vt-check-eco
+SIGNOFF_STEPS_1.2 := gds pin-eco link-mask-eco release-inputs lef-check-lm full-signoff-lm views-timing-lm \
+	floorplan-check-lm flow-gate-lm equiv-lm scan-check-lm reset-check-lm vt-check-lm
 
-.PHONY: full-signoff signoff-1.0 signoff-1.1 release-inputs
+.PHONY: full-signoff signoff-1.0 signoff-1.1 signoff-1.2 release-inputs
 signoff:
 	checks/run_steps.sh $(SIGNOFF_STEPS)
 
@@ -81,11 +84,14 @@ signoff-1.0:
 signoff-1.1:
 	checks/run_steps.sh $(SIGNOFF_STEPS_1.0) $(SIGNOFF_STEPS_1.1)
 
+signoff-1.2:
+	checks/run_steps.sh $(SIGNOFF_STEPS_1.2)
+
 full-signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
-# The final DEF and netlist of releases 1.0 and 1.1 against their checksums
-release-inputs: pin-eco
+# The final DEF and netlist of releases 1.0, 1.1 and 1.2 against their checksums
+release-inputs: pin-eco link-mask-eco
 	sha256sum -c runs/release_inputs.sha256
 
 # Release 1.1: sign-off of the pin ECO's layout, and the project's checks on its
@@ -322,3 +328,48 @@ views-timing-cases: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).tx
 	done
 	$(PYTHON) tests/cases/views_timing/run_cases.py --report $(SIGNOFF_RESULTS)/report.json \
 		--timing $(SIGNOFF_RESULTS)/timing --views $(VIEWS) --results $(VIEWS_TIMING) --cases $(VIEWS_CASES)
+
+# Release 2.0: the respin's sign-off and the project's checks on its netlist,
+# layout and views. Its bench is release 1.2's, and its RTL is rtl/.
+LP_CONFIG := signoff/mpu_lp.toml
+LP_SIGNOFF_RESULTS := build/signoff/$(DESIGN)_lp
+LP_DESIGN = DESIGN_JSON=design.json
+
+.PHONY: lp-bench lef-check-lp full-signoff-lp views-timing-lp floorplan-check-lp flow-gate-lp equiv-lp \
+	scan-check-lp reset-check-lp vt-check-lp cell-count-lp
+lp-bench: $(LM_SOURCE)/design.json $(PLATFORM)/files.tcl
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN)_lp_bench
+
+lef-check-lp: lp
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/6_final.odb \
+		RECEIVER=$(LP_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
+
+full-signoff-lp: lp
+	$(SIGNOFF) run $(LP_CONFIG) $(LP_SIGNOFF_FLAGS)
+
+views-timing-lp: lp
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) SIGNOFF_RESULTS=$(LP_SIGNOFF_RESULTS) \
+		-o $(LP_BUILD)/6_final.odb views-timing
+
+floorplan-check-lp: lp
+	$(PYTHON) checks/floorplan_check.py --def $(LP_BUILD)/3_place.def --netlist $(LP_BUILD)/1_synth.v \
+		--platform $(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
+
+flow-gate-lp: lp
+	$(PYTHON) checks/flow_gate.py --build $(LP_BUILD)
+
+equiv-lp: lp
+	$(LP_DESIGN) tools/equiv.sh $(LP_BUILD)/6_final.v $(LP_BUILD)/1_synth_stages
+
+scan-check-lp: lp
+	tools/scan_shift.sh $(LP_BUILD)/6_final.v
+
+reset-check-lp: lp
+	$(LP_DESIGN) tools/xsim.sh
+	$(LP_DESIGN) tools/xsim.sh $(LP_BUILD)/6_final.v
+
+vt-check-lp: lp
+	$(PYTHON) checks/vt_mix.py $(LP_BUILD)/6_final.def
+
+cell-count-lp: lp
+	$(PYTHON) checks/cell_count.py --def $(LP_BUILD)/6_final.def --max-cells 82000 --max-hold 1500

@@ -166,10 +166,23 @@ detailed_placement
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers around them. They are hung on the register tree
 # after it is built.
+# With gated SRAM clocks the gate beside each SRAM comes off instead, and the
+# SRAM stays on its output.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams $inst
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend srams $inst
+    if {$sram_clock_gates} {
+        set gate [driver [[$inst findITerm clk] getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName] has no clock gate of its own"
+        }
+        dict set sram_gates [$inst getName] $gate
+        [$gate findITerm CLK] disconnect
+    } else {
         [$inst findITerm clk] disconnect
     }
 }
@@ -235,9 +248,23 @@ foreach sram $srams {
         }
     }
     set feed [[input_iterm $best] getNet]
-    set parent [driver $feed]
-    if {$parent ne "" && [is_buffer $parent]} {
-        set feed [[input_iterm $parent] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set parent [driver $feed]
+        if {$parent ne "" && [is_buffer $parent]} {
+            set feed [[input_iterm $parent] getNet]
+        }
+    }
+    if {$sram_clock_gates} {
+        set gate [dict get $sram_gates [$sram getName]]
+        $gate swapMaster [$db findMaster $sram_clock_gate_cell]
+        [$gate findITerm CLK] connect $feed
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] \
+            [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        puts [format "cts: %s gated beside leaf %s, %.1f um away" [$sram getName] [$best getName] \
+            [expr {double($best_distance) / $dbu}]]
+        continue
     }
     set name "[string map {\\ {} [ _ ] _ . _} [$sram getName]]_clock"
     set buffer [odb::dbInst_create $block $clock_master ${name}_buffer]
@@ -252,6 +279,11 @@ foreach sram $srams {
         [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
+
+# Scan chains again, by clock leaf
+if {$scan_order_by_leaf} {
+    source flow/scan_order.tcl
+}
 
 # Constraints again, with port delays from the tree's mean arrival
 set ::clock_tree_built 1

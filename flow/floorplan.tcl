@@ -64,6 +64,9 @@ puts "floorplan: notch obstructed on [join $obstructed { }]"
 
 source flow/macros.tcl
 source flow/pins.tcl
+if {$notch_pins} {
+    source flow/notch_pins.tcl
+}
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

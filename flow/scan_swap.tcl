@@ -39,3 +39,29 @@ if {[llength $left] > 0} {
 }
 unset_dont_use {SDFH*}
 puts "scan: $swapped flops now scan flops"
+
+# Test pins of the clock gates that synthesis put in
+# Synthesis ties them low. In shift mode every gate must pass the clock, so
+# they go to scan_en like those of the gates in the RTL.
+if {$clock_gate_test_pins} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test_pin [$inst findITerm SE]
+        set old_net [$test_pin getNet]
+        if {$old_net eq $scan_enable} {
+            continue
+        }
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        incr joined
+        if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+            set tie [[lindex [$old_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+        }
+    }
+    puts "scan: $joined clock gate test pins joined to scan_en"
+}

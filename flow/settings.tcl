@@ -45,6 +45,7 @@ set clock_root_cell BUFx24_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set sram_clock_cell BUFx12f_ASAP7_75t_L
+set sram_clock_levels 1
 set scan_leaf_cell BUFx6f_ASAP7_75t_L
 set scan_branch_cell BUFx12f_ASAP7_75t_L
 set scan_leaf_size 32
@@ -69,6 +70,18 @@ set eco_rounds 3
 # Final
 # Each Vt has fillers of its own, which go beside cells of that Vt.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Release 2.0
+# The low-power respin takes flow/settings_lp.tcl on top of these. Earlier
+# releases run with all of its measures off.
+set notch_pins 0
+set clock_gate_test_pins 0
+set sram_clock_gates 0
+set scan_order_by_leaf 0
+set spare_cells 0
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "lp"} {
+    source flow/settings_lp.tcl
+}
 
 # Libraries at the slow corner, or at each corner named
 # The SRAMs have one view only, which serves every corner.

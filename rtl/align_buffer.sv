@@ -11,6 +11,7 @@ module align_buffer
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic [5:0] phase,
   input  logic [3:0] release_slot,
   input  logic [15:0] stale_slots,
@@ -118,6 +119,7 @@ module align_buffer
 
   sram_128x64 u_sram (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(sram_enable),
     .write_enable(sram_write),
     .address(sram_address),

@@ -155,6 +155,7 @@ module mpu
     ) buffer (
       .clk(clk_core),
       .reset(core_reset),
+      .scan_en(scan_en),
       .phase(phase),
       .release_slot(release_slot),
       .stale_slots(stale_slots),
@@ -195,6 +196,7 @@ module mpu
     ) converter (
       .clk(clk_core),
       .reset(core_reset),
+      .scan_en(scan_en),
       .flush(flush),
       .phase(phase),
       .close_strobe(close_strobe),

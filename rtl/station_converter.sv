@@ -13,6 +13,7 @@ module station_converter
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic flush,
   input  logic [5:0] phase,
   input  logic close_strobe,
@@ -157,6 +158,7 @@ module station_converter
 
   sram_256x32 lut_memory (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(lut_enable),
     .write_enable(port_grant && port_write),
     .address(lut_address),
