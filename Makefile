@@ -120,6 +120,8 @@ LP_BUILD := build/$(DESIGN)_lp
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=design.json \
 	SYNTH_SCRIPT=tools/synth_lp.tcl SYNTH_SCRIPTS=tools/synth_lp.tcl FLOW_VARIANT=lp
 
+$(LP_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
+
 .PHONY: lp-synth lp-place lp-cts lp-route lp-final lp
 lp-synth:
 	$(LP_MAKE) $(LP_BUILD)/1_synth.v

@@ -280,9 +280,13 @@ foreach sram $srams {
 }
 detailed_placement
 
-# Scan chains again, by clock leaf
+# Scan chains by clock leaf
+# The chains from placement cross leaves on most hops, and each such hop
+# takes hold cells for the skew between the leaves. They are cut again here,
+# before any repair, so that nearly every hop stays on one leaf.
 if {$scan_order_by_leaf} {
     source flow/scan_order.tcl
+    scan_order::reorder $scan_chains $fabric_chain
 }
 
 # Constraints again, with port delays from the tree's mean arrival

@@ -14,7 +14,7 @@ set sram_clock_gate_cell ICGx5_ASAP7_75t_L
 set sram_clock_levels 2
 
 # Scan chains by clock leaf, after the tree
-set scan_order_by_leaf 0
+set scan_order_by_leaf 1
 
 # Spare cells
 set spare_cells 0
