@@ -179,5 +179,59 @@ gds-case: $(BUILD)/6_final.gds tests/cases/gds_damage.py $(GDS_CHECKS) flow/floo
 	done
 	@echo "gds-case: all $(words $(GDS_FAULTS)) damaged copies fail"
 
+# Power plan of release 2.0, measured on release 1.2: its layout, a sign-off
+# power run of it (signoff run signoff/mpu_link_mask.toml --only power,ir) and
+# the load-enable duty of its RTL on the bench's workload. Outside CI.
+POWER_RUN ?= build/signoff/$(DESIGN)_link_mask
+POWER_PLAN ?= build/power_plan
+POWER_CPUS ?= 0-1
+VERILATOR ?= verilator
+STA ?= sta
+KIT_LIBRARIES ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(POWER_PLAN)/obj/enable_duty: flow/enable_duty.sv tb/icg_cell.sv $(LM_SOURCE)/design.json
+	mkdir -p $(POWER_PLAN)
+	taskset -c $(POWER_CPUS) $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module enable_duty --Mdir $(POWER_PLAN)/obj -j 2 -O1 -Itb -o enable_duty \
+		models/fakeram7_128x64.sv models/fakeram7_256x32.sv tb/icg_cell.sv \
+		$$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(LM_SOURCE)/design.json) \
+		flow/enable_duty.sv > $(POWER_PLAN)/enable_duty_build.log 2>&1 || (tail -20 $(POWER_PLAN)/enable_duty_build.log; exit 1)
+
+# The second count covers only the bench's traffic, whose bounds the first run prints
+$(POWER_PLAN)/duty_workload.txt $(POWER_PLAN)/duty_traffic.txt: $(POWER_PLAN)/obj/enable_duty
+	taskset -c $(POWER_CPUS) $< +test=workload > $(POWER_PLAN)/duty_workload.txt
+	begin=$$(awk '$$1 == "FIGURE" && $$2 == "traffic_begin_ns" { print $$3 }' $(POWER_PLAN)/duty_workload.txt); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "traffic_end_ns" { print $$3 }' $(POWER_PLAN)/duty_workload.txt); \
+	[ -n "$$begin" ] && [ -n "$$end" ] || { echo "power-plan: the workload run gave no traffic window"; exit 1; }; \
+	taskset -c $(POWER_CPUS) $< +test=workload +window_begin_ns=$$begin +window_end_ns=$$end > $(POWER_PLAN)/duty_traffic.txt
+
+$(POWER_PLAN)/hold_%.tsv: flow/hold_paths.tcl $(LM_BUILD)/6_final.v $(LM_BUILD)/6_final.spef constraints/$(DESIGN)_func.sdc
+	mkdir -p $(POWER_PLAN)
+	PLATFORM_DIR=$(PLATFORM) LAYOUT_DIR=$(LM_BUILD) CORNER=$* MODE=func OUTPUT=$@ \
+		taskset -c $(word 1,$(subst -, ,$(POWER_CPUS))) $(STA) -threads 1 -exit flow/hold_paths.tcl > $(POWER_PLAN)/hold_$*.log 2>&1 \
+		|| (tail -20 $(POWER_PLAN)/hold_$*.log; exit 1)
+
+POWER_PLAN_INPUTS = --limits signoff/$(DESIGN).limits.toml --libraries $(KIT_LIBRARIES) \
+	--registers $(LM_SYNTH)/1_synth_registers.tsv --netlist $(LM_BUILD)/6_final.v \
+	--duty $(POWER_PLAN)/duty_workload.txt --duty-traffic $(POWER_PLAN)/duty_traffic.txt \
+	--hold-fast $(POWER_PLAN)/hold_fast.tsv --hold-slow $(POWER_PLAN)/hold_slow.tsv
+
+.PHONY: power-plan power-plan-case
+power-plan: flow/power_plan.py $(POWER_PLAN)/duty_workload.txt $(POWER_PLAN)/hold_fast.tsv $(POWER_PLAN)/hold_slow.tsv
+	$(PYTHON) flow/power_plan.py --signoff $(POWER_RUN) $(POWER_PLAN_INPUTS) > $(POWER_PLAN)/plan.rst
+	@echo "power-plan: tables in $(POWER_PLAN)/plan.rst"
+
+# The plan must stop on a power run whose instance table was cut short
+power-plan-case: flow/power_plan.py tests/cases/power_plan/cut_run.py $(POWER_PLAN)/duty_workload.txt \
+		$(POWER_PLAN)/hold_fast.tsv $(POWER_PLAN)/hold_slow.tsv
+	$(PYTHON) tests/cases/power_plan/cut_run.py $(POWER_RUN) $(POWER_PLAN)/cut_run
+	@if $(PYTHON) flow/power_plan.py --signoff $(POWER_PLAN)/cut_run $(POWER_PLAN_INPUTS) \
+			> /dev/null 2> $(POWER_PLAN)/cut_run.log; then \
+		echo "power-plan-case: the cut run gives a plan"; exit 1; \
+	fi
+	@grep -q "instances.tsv:[0-9]*: [0-9] fields, 6 expected" $(POWER_PLAN)/cut_run.log \
+		|| { echo "power-plan-case: the cut run fails, but not on its instance table"; cat $(POWER_PLAN)/cut_run.log; exit 1; }
+	@cat $(POWER_PLAN)/cut_run.log
+
 # Landing checks and sign-off steps, which name the folders above
 include ci.mk

@@ -335,3 +335,521 @@ counts such markers inside a macro's pins as the abstract's and leaves them out.
 
 Not run: sign-off's drop with 20% more SRAM power. Only the grid plan has been run
 at that power, on the layout of ``runs/2026-12-20_ir_drop.rst``.
+
+Power recovery
+--------------
+
+Release 2.0 is the same design as release 1.2 with less power and fewer cells.
+The plan below is measured on release 1.2 before any layout of 2.0 is built.
+Its figures come from one sign-off power run of release 1.2 (``signoff run
+signoff/mpu_link_mask.toml --only power,ir``, 155.93 mW at the workload), from
+release 1.2's final netlist and parasitics, and from the bench's workload run on
+release 1.2's RTL. ``make power-plan`` prints every table of this section from
+those inputs with ``flow/power_plan.py`` (``POWER_RUN`` names the sign-off run
+folder). The script stops on a missing file or an unread line, and ``make
+power-plan-case`` holds it to that with a run whose instance table ends in the
+middle of a line. Every SRAM figure is an estimate, because the SRAMs have
+typical views only and sign-off adds the specification's estimated SRAM powers.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We split each instance's power from the run's ``instances.tsv``. An SRAM's clock
+power is its clock pin energy from Liberty (1.345 pJ a transition for either
+SRAM) times the clock's 2.809e9 transitions a second, which gives 3.778 mW for
+every SRAM. The rest of its Liberty power is access power and leakage. The SRAM
+estimate is the fixed 3 mW or 2 mW that sign-off adds to each SRAM. Clock tree
+power is that of the clock buffers, the SRAM clock buffers and the 12 clock
+gates. The classes add up to the run's 155.93 mW.
+
+.. list-table:: Workload power by class, release 1.2
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+   * - SRAM clock pins
+     - 75.56
+   * - SRAM access
+     - 0.22
+   * - SRAM leakage
+     - 2.58
+   * - SRAM estimate added by sign-off
+     - 56.00
+   * - Flip-flops
+     - 13.21
+   * - Clock tree
+     - 6.34
+   * - Combinational cells, hold cells and buffers
+     - 1.88
+   * - Standard-cell leakage
+     - 0.14
+   * - All
+     - 155.93
+
+.. list-table:: Workload power by unit, release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - SRAMs (mW)
+     - Logic (mW)
+   * - Alignment buffers (16)
+     - 110.71
+     - 5.23
+   * - Station converters (4), without their best-N lists
+     - 23.64
+     - 2.50
+   * - Clock tree
+     -
+     - 6.33
+   * - Unpackers (16)
+     -
+     - 3.75
+   * - Best-N lists (4)
+     -
+     - 1.34
+   * - Registers
+     -
+     - 0.93
+   * - Ghost cancel
+     -
+     - 0.50
+   * - Repair buffers
+     -
+     - 0.39
+   * - Crossing timer
+     -
+     - 0.23
+   * - Sorter, bridge, hold cells, port buffers, AHB slave, others
+     -
+     - 0.37
+
+So 134.4 mW of the 155.9 mW is SRAM power, and 56 mW of that is the fixed
+estimate, which no change of ours can reduce. What we can recover is mainly the
+SRAM clock pins, which take 75.6 mW although the SRAMs are enabled on a small
+part of the cycles, and then the clocks of the flip-flops that hold their value.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM gets a clock gate whose enable is the SRAM's own chip enable, with
+``scan_en`` as its test enable like the 12 existing gates. The macro then sees a
+clock edge only in the cycles in which it is enabled. The duty below counts the
+cycles in which ``ce_in`` is high in the workload run, and it equals the
+fraction of time high in the sign-off run's activity. The saving is the clock
+pin power of the cycles without the enable, less 0.73 uW for each gate, which is
+the mean of the 12 existing gates in the same run.
+
+.. list-table:: SRAM enables at the workload and the saving of a clock gate on each
+   :header-rows: 1
+
+   * - SRAMs
+     - Cycles with the enable, whole run (%)
+     - Same, traffic only (%)
+     - Clock pin power each (mW)
+     - Saving each (mW)
+     - Saving in all (mW)
+   * - Alignment SRAMs (16)
+     - 27.1
+     - 44.5 to 44.6
+     - 3.778
+     - 2.755
+     - 44.08
+   * - Lookup SRAMs (4)
+     - 17.1
+     - 86.8
+     - 3.778
+     - 3.132
+     - 12.53
+
+The gates save 56.6 mW at the workload. Note that the workload carries traffic
+in only 1,769 of its 9,079 cycles (4,169 to 5,428 ns), and sign-off averages
+over the whole run. With the enables of the traffic window all the time, the
+gates would save 35.5 mW, because every segment takes a lookup. A gate placed
+ahead of each SRAM's clock buffer also stops that buffer, which saves up to
+0.38 mW more. The gate sits in the SRAM's clock path, so the clock tree must balance it,
+or the 436 hold cells that already guard the SRAM inputs will grow.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps 5,913 registers with a load enable outside the 12 existing
+clock gates. Each holds its value through a feedback cell in front of D, an
+AO32 with an inverter of the register's own output in most cases. We measured
+the enable of every group but the four control flip-flops of the bridge, in the
+workload run, by evaluating its RTL enable expression at every rising edge,
+synchronous resets included
+(``flow/enable_duty.sv``, which instantiates the bench unchanged). A group
+is worth a gate when one enable serves at least 8 bits and the enable is true in
+at most half of the traffic cycles. A gate costs about a third of one
+register's clock power, so below 8 bits the enable timing and the extra clock
+tree work are not worth the few microwatts. Above half the cycles, the register
+no longer holds its value on most cycles, and the 86.8% of the converter
+pipeline and 89.5% of the CRC stay ungated for that reason. The power of a group
+is that of its flip-flops plus 0.449 uW a register for the clock tree, which is
+the tree's power over its 14,101 sinks.
+
+.. list-table:: Register groups to gate, release 1.2 workload
+   :header-rows: 1
+
+   * - Registers
+     - Bits a gate
+     - Gates
+     - Flip-flops
+     - Duty, whole run (%)
+     - Duty, traffic (%)
+     - Power (mW)
+     - Saving (mW)
+     - Feedback cells
+   * - ``links[*].buffer.slot_count``, one gate a link
+     - 64
+     - 16
+     - 1,024
+     - 0.53
+     - 2.71
+     - 2.236
+     - 2.213
+     - 0
+   * - ``links[*].buffer.slot_committed``, one gate a link
+     - 16
+     - 16
+     - 256
+     - 3.47
+     - 5.43
+     - 0.567
+     - 0.536
+     - 0
+   * - ``links[*].buffer.hold_data``, ``hold_address``
+     - 44
+     - 16
+     - 704
+     - 0.86
+     - 4.41
+     - 1.544
+     - 1.519
+     - 703
+   * - ``links[*].buffer.read_bits``
+     - 37
+     - 16
+     - 592
+     - 4.23
+     - 21.71
+     - 1.295
+     - 1.229
+     - 624
+   * - ``links[*].unpacker.segment_high``
+     - 16
+     - 16
+     - 256
+     - 4.23
+     - 21.71
+     - 0.558
+     - 0.523
+     - 256
+   * - ``links[*].unpacker.segment_middle``
+     - 16
+     - 16
+     - 256
+     - 4.23
+     - 21.71
+     - 0.561
+     - 0.525
+     - 256
+   * - ``links[*].unpacker`` header registers (``frame_slot``, ``frame_count``, ``count_bad``, ``window_bad``)
+     - 10
+     - 16
+     - 160
+     - 0.53
+     - 2.71
+     - 0.351
+     - 0.337
+     - 143
+   * - ``stations[*].candidate_list`` entries, one gate a position
+     - 44
+     - 16
+     - 704
+     - 6.75
+     - 22.40
+     - 1.560
+     - 1.443
+     - 642
+   * - ``stations[*].converter`` LUT port (``port_write``, ``port_entry``, ``port_write_data``)
+     - 41
+     - 4
+     - 164
+     - 0.18
+     - 0
+     - 0.357
+     - 0.353
+     - 165
+   * - ``stations[*].converter.base_word[11:0]``
+     - 12
+     - 4
+     - 48
+     - 0.18
+     - 0
+     - 0.107
+     - 0.103
+     - 57
+   * - ``registers.segment_counter``, one gate a link
+     - 16
+     - 16
+     - 256
+     - 0.63
+     - 2.71
+     - 0.562
+     - 0.547
+     - 309
+   * - ``registers.access_read_data``
+     - 32
+     - 1
+     - 32
+     - 0.97
+     - 0
+     - 0.107
+     - 0.105
+     - 15
+   * - ``registers.link_mask``
+     - 16
+     - 1
+     - 16
+     - 0.10
+     - 0
+     - 0.036
+     - 0.035
+     - 0
+   * - ``registers.phi_window``, ``eta_window``
+     - 11
+     - 1
+     - 11
+     - 0.10
+     - 0
+     - 0.026
+     - 0.026
+     - 9
+   * - ``timer`` crossing count and close registers
+     - 38
+     - 1
+     - 38
+     - 2.96
+     - 2.88
+     - 0.097
+     - 0.093
+     - 24
+   * - ``timer.release_crossing``
+     - 12
+     - 1
+     - 12
+     - 2.97
+     - 2.88
+     - 0.026
+     - 0.024
+     - 11
+   * - ``timer.pending_phase``, ``pending_crossing``
+     - 18
+     - 1
+     - 18
+     - 0
+     - 0
+     - 0.040
+     - 0.039
+     - 16
+   * - ``bridge`` access registers
+     - 44
+     - 1
+     - 44
+     - 0.97
+     - 0
+     - 0.095
+     - 0.093
+     - 35
+   * - ``slave`` address and write data, ``hrdata`` (``ahb_hclk``)
+     - 12 to 32
+     - 3
+     - 76
+     - 1.49 to 5.45
+     - 0
+     - 0.057
+     - 0.054
+     - 72
+
+The 21 groups save 9.80 mW with 162 gates (9.00 mW with the enables of
+the traffic window), and they make up to 3,337 feedback cells unnecessary. That
+count is an upper bound, because a register with a synchronous reset keeps its
+reset gate. The slot table counts of a link share one gate, whose enable is
+``commit_request``, and the slot select stays as a load enable, so their
+feedback cells stay. The other enable registers are narrower than 8 bits or
+busier than half the traffic cycles. ``make power-plan`` lists them all.
+
+Hold cells and the scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair names its cells ``hold<N>``. Release 1.2 has 3,752 of them (3,737
+HB1 to HB4 and 15 BUFx2 and BUFx4). The HB cells named ``input<N>`` are port
+buffers and are not counted. We follow each chain of hold cells to its
+endpoints and back to its driver. A chain that ends on a scan input and starts
+at a flip-flop output is a Q to SI hop, on the same clock leaf when both
+flip-flops have the same CLK net.
+
+.. list-table:: Hold cells of release 1.2 by path class
+   :header-rows: 1
+
+   * - Path class
+     - Hold cells
+   * - Scan, Q to SI on the same leaf
+     - 2
+   * - Scan, Q to SI across leaves
+     - 2,599
+   * - Scan, SI driven by other than a flip-flop
+     - 41
+   * - Functional D inputs
+     - 628
+   * - SRAM inputs
+     - 436
+   * - Other endpoints
+     - 46
+
+``flow/hold_paths.tcl`` times release 1.2's final netlist and parasitics in the
+functional mode at FF and SS. It reads +8.66 ps at FF and +23.62 ps at SS where
+sign-off reads +8.5 ps and +23.3 ps. The intrinsic slack of a hop is its slack
+with the delay of its hold cells taken out. The chains follow placement, so 5,000
+of the 13,026 hops cross leaves, and those hops hold almost every scan hold cell.
+
+.. list-table:: Intrinsic hold slack of Q to SI hops in ps, with the 8 ps uncertainty
+   :header-rows: 1
+
+   * - Hops
+     - Corner
+     - Count
+     - Worst
+     - 5th percentile
+     - Median
+   * - Same leaf
+     - FF
+     - 8,026
+     - +8.5
+     - +15.0
+     - +18.4
+   * - Same leaf
+     - SS
+     - 8,026
+     - +22.4
+     - +40.2
+     - +46.5
+   * - Across leaves
+     - FF
+     - 5,000
+     - -12.0
+     - -0.7
+     - +13.9
+   * - Across leaves
+     - SS
+     - 5,000
+     - +2.3
+     - +15.8
+     - +38.6
+
+A same-leaf hop with no hold cell has at least +8.5 ps at FF and +22.4 ps at SS,
+so once the chains run leaf by leaf, only the hops between leaves need repair.
+With 503 leaves and 16 chains that is about 519 hops.
+
+The margin of 10 ps was set before any layout. In the layout that releases 1.0
+to 1.2 share, the last repair, after global routing, left +10.0 ps at FF, and
+sign-off read +8.2 ps in release 1.0 and +8.5 ps in release 1.2. Routing and
+the ECOs therefore took at most 1.8 ps. We set the margin of release 2.0 to
+4 ps, which keeps about 2 ps at sign-off. The table
+scales each chain by the part of its deficit that a lower margin leaves.
+
+.. list-table:: Hold cells that release 1.2's chains would keep at a lower margin, FF
+   :header-rows: 1
+
+   * - Path class
+     - 10 ps
+     - 5 ps
+     - 4 ps
+     - 2 ps
+   * - Scan, Q to SI across leaves
+     - 2,599
+     - 1,075
+     - 926
+     - 709
+   * - Functional D inputs
+     - 628
+     - 505
+     - 488
+     - 455
+   * - SRAM inputs
+     - 436
+     - 435
+     - 434
+     - 434
+   * - Others, including scan on the same leaf
+     - 89
+     - 79
+     - 78
+     - 78
+   * - All
+     - 3,752
+     - 2,094
+     - 1,927
+     - 1,676
+
+At 4 ps with the chains ordered by leaf, the 519 crossing hops need about 96
+cells and the other paths about 1,000, so about 1,100 in all.
+
+Leakage and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage at the typical corner is 2.72 mW. The SRAMs take 2.58 mW of it
+(128.9 uW each in Liberty), the 82,669 LVT cells 0.112 mW and the 2,629 SLVT
+cells 0.028 mW. Moving every LVT and SLVT cell to RVT would save at most
+0.128 mW, less than 0.1% of the total, so Vt recovery does not pay and the mix
+stays as it is.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells have their inputs tied, so they draw leakage only, about 1.6 nW a
+cell at the release 1.2 mean. A thousand of them cost 0.002 mW. They are placed
+but do not count toward the cell target.
+
+Estimate for release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.0 estimate from release 1.2 figures
+   :header-rows: 1
+
+   * - Measure
+     - Power (mW)
+     - Placed cells
+     - Hold cells
+   * - Release 1.2, signed off
+     - 155.9
+     - 85,298
+     - 3,752
+   * - SRAM clock gates
+     - -56.60
+     - +20
+     -
+   * - Register clock gates, 21 groups
+     - -9.80
+     - +162, up to -3,337
+     -
+   * - Scan order by leaf, hold margin 4 ps
+     - -0.05
+     - -2,655
+     - -2,655
+   * - Spare cells
+     - +0.002 a thousand
+     - not counted
+     -
+   * - Release 2.0
+     - 89.5
+     - 79,488
+     - 1,097
+
+The placed cells are the standard cells without fillers and taps. The targets
+are 130 mW, 82,000 cells and 1,500 hold cells. Power stays below its target
+even with the enables of the traffic window all the time (about 111 mW), and
+the cell count without any feedback cell removed would be 82,825, so the cell
+target rests on synthesis dropping at least 825 of them once the enables move
+to the gates.
