@@ -11,10 +11,13 @@ set sram_clock_gate_cell ICGx5_ASAP7_75t_L
 
 # A gate is slower than the buffer it replaces, so it takes its clock one
 # level further up the tree to keep the SRAM early.
-set sram_clock_levels 2
+set sram_clock_levels 3
 
 # Scan chains by clock leaf, after the tree
 set scan_order_by_leaf 1
 
 # Spare cells
 set spare_cells 0
+
+# Hold repair
+set hold_margin 4
