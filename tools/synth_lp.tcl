@@ -24,11 +24,20 @@ read_lef [list $cell_lef(L) $cell_lef(SL) $macro_lef(fakeram7_128x64) $macro_lef
 flow_source $rc_tcl
 
 # Clock gating
+# Register groups of at least 8 bits whose load enable is true in at most half
+# of the traffic cycles (doc/power.rst, "Power recovery"). Synthesis gates those
+# without a synchronous clear. One gate serves up to 64 bits, so each group
+# gets one gate and one leaf of the clock tree.
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set clock_gate_min_bits 8
+set clock_gate_max_bits 64
 set clock_gated_registers {
-    links[*].buffer/hold_data* links[*].buffer/hold_address*
-    links[*].buffer/slot_count*
+    links[*].buffer/hold_data* links[*].buffer/hold_address* links[*].buffer/read_bits*
+    links[*].unpacker/segment_high* links[*].unpacker/segment_middle*
+    links[*].unpacker/commit_slot* links[*].unpacker/commit_segments*
+    links[*].unpacker/count_bad* links[*].unpacker/window_bad*
+    stations[*].converter/port_write* stations[*].converter/port_entry*
+    timer/pending_*
 }
 
 # Cells kept out
@@ -65,7 +74,8 @@ read_sdc -read_dir /opt/signoff constraints/mpu_func.sdc
 # Only the register groups that the power plan shows loading on few cycles get
 # gates (doc/power.rst, "Power recovery"). Their test pins are tied low here
 # and joined to scan_en by the layout's scan swap.
-set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits {*}$clock_gated_registers
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits \
+    {*}$clock_gated_registers
 synthesize -stages $out/1_synth_stages
 
 report_results
