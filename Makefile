@@ -179,6 +179,47 @@ gds-case: $(BUILD)/6_final.gds tests/cases/gds_damage.py $(GDS_CHECKS) flow/floo
 	done
 	@echo "gds-case: all $(words $(GDS_FAULTS)) damaged copies fail"
 
+# Cell counts of the final layout, held to the goals in CELL_GOALS
+# (for example --max-cells 82000 --max-hold 1500) when these are given
+CELL_GOALS ?=
+
+.PHONY: cell-count
+cell-count: $(BUILD)/6_final.odb checks/cell_count.py
+	$(PYTHON) checks/cell_count.py --def $(BUILD)/6_final.def --netlist $(BUILD)/6_final.v \
+		--platform $(PLATFORM) $(CELL_GOALS)
+
+# Small DEFs made by tests/cases/cell_count/make_cases.py. The sound one must
+# pass, then fail on goals below its counts, and each other one must fail.
+CELL_CASE := $(BUILD)/cell_count_case
+CELL_FAULTS := truncated miscount unparsed unplaced unknown_master outline missing
+
+.PHONY: cell-count-case
+cell-count-case: checks/cell_count.py tests/cases/cell_count/make_cases.py $(PLATFORM)/files.tcl
+	@$(PYTHON) tests/cases/cell_count/make_cases.py $(CELL_CASE)
+	@$(PYTHON) checks/cell_count.py --def $(CELL_CASE)/sound.def --platform $(PLATFORM) \
+		> $(CELL_CASE)/sound.log 2>&1 || { cat $(CELL_CASE)/sound.log; exit 1; }
+	@grep -E '^(placed cells|hold repair cells|spare cells|cell count)' $(CELL_CASE)/sound.log
+	@for fault in goals $(CELL_FAULTS); do \
+		options="--def $(CELL_CASE)/$$fault.def"; \
+		case $$fault in \
+			goals) expected="above the goal"; options="--def $(CELL_CASE)/sound.def --max-cells 4 --max-hold 1" ;; \
+			truncated) expected="ends inside COMPONENTS" ;; \
+			miscount) expected="declares 11 entries and holds 10" ;; \
+			unparsed) expected="unparsed DEF statement .SLOTS" ;; \
+			unplaced) expected="is not placed" ;; \
+			unknown_master) expected="without a LEF size" ;; \
+			outline) expected="is not the outline" ;; \
+			missing) expected="No such file" ;; \
+		esac; \
+		if $(PYTHON) checks/cell_count.py $$options --platform $(PLATFORM) > $(CELL_CASE)/$$fault.log 2>&1; then \
+			echo "cell-count-case: $$fault passes"; exit 1; \
+		fi; \
+		grep -q "^FAIL.*$$expected" $(CELL_CASE)/$$fault.log \
+			|| { echo "cell-count-case: $$fault fails, but not with \"$$expected\""; cat $(CELL_CASE)/$$fault.log; exit 1; }; \
+		grep '^FAIL' $(CELL_CASE)/$$fault.log; \
+	done
+	@echo "cell-count-case: the sound DEF passes and all $(words goals $(CELL_FAULTS)) faults fail"
+
 # Power plan of release 2.0, measured on release 1.2: its layout, a sign-off
 # power run of it (signoff run signoff/mpu_link_mask.toml --only power,ir) and
 # the load-enable duty of its RTL on the bench's workload. Outside CI.

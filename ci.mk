@@ -372,4 +372,5 @@ vt-check-lp: lp
 	$(PYTHON) checks/vt_mix.py $(LP_BUILD)/6_final.def
 
 cell-count-lp: lp
-	$(PYTHON) checks/cell_count.py --def $(LP_BUILD)/6_final.def --max-cells 82000 --max-hold 1500
+	$(PYTHON) checks/cell_count.py --def $(LP_BUILD)/6_final.def --netlist $(LP_BUILD)/6_final.v \
+		--platform $(PLATFORM) --max-cells 82000 --max-hold 1500

@@ -334,7 +334,9 @@ def check_chains(report, layout):
             net = following
         return None
 
-    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+    # Spare flops stay off the chains, with their clock and scan pins tied low
+    scan_flops = {name for name, (master, *_) in components.items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     seen = set()
     problems = []
     for chain, clock in CHAIN_CLOCKS.items():

@@ -222,6 +222,93 @@ gets a buffer tree in the clock-tree stage (``doc/clocking.rst``). The chain
 lengths are those that the scan shift check of
 ``runs/2026-12-20_signoff_pass.rst`` shifted through without a mismatch.
 
+Spare cells
+-----------
+
+Spare cells let a later change go in on the metal layers alone. We sized the
+pool from the link-mask change of release 1.2, which took 103 cells for one
+16-bit register with its decode and mask gates, 16 of them scan flops and 87
+other logic. The pool must hold at least that much again: 16 scan flops and 87
+logic cells.
+
+``flow/spares.tcl`` puts the spares in clusters on a grid with a pitch of
+35.1 um (130 rows, 650 sites) in x and y, starting half a pitch in from the
+lower left corner of the core. A grid point is skipped where its cluster
+(4.32 um wide, three rows high) would touch the notch or its 0.54 um keep-out,
+or come within 10 um of an SRAM, which keeps clusters out of the halos and the
+logic channels in front of the SRAM pins. The clusters go in during the
+placement stage, after timing repair and just before legalization. The global
+placement is then the same as without them, and the scan stitcher never sees
+the spare flops. They are marked firm, so the legalizer moves the cells around
+them and no later stage moves them. Every cluster contains the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Per cluster
+     - In 13 clusters
+   * - inverter
+     - INVx2
+     - 2
+     - 26
+   * - NAND2
+     - NAND2x1
+     - 2
+     - 26
+   * - NOR2
+     - NOR2x1
+     - 2
+     - 26
+   * - AOI22
+     - AOI22x1
+     - 1
+     - 13
+   * - OAI22
+     - OAI22x1
+     - 1
+     - 13
+   * - AO22
+     - AO22x1
+     - 1
+     - 13
+   * - AOI21
+     - AOI21x1
+     - 1
+     - 13
+   * - buffer
+     - BUFx2
+     - 2
+     - 26
+   * - scan flop
+     - SDFHx1
+     - 2
+     - 26
+   * - tie low
+     - TIELOx1
+     - 1
+     - 13
+
+The kit has no multiplexer, so an AO22 with an inverter takes that role.
+The drives are the smallest that the dont_use list allows (it bars the x1p and
+xp cells). Thirteen grid points of thirty are kept, which gives 156 logic cells
+and 26 flops, 1.8 and 1.6 times the link-mask change.
+
+Each instance and net is named ``spare_r<row>_c<column>_<type>_<index>`` (for
+example ``spare_r1_c2_nand2_0``), with the tie cell ``spare_r1_c2_tielo`` and
+its net ``spare_r1_c2_tie``. Every input of the cluster is on that net, the
+flops' CLK, SE, SI and D included, and every output is left open. The logic
+cells, the tie cell and the tie net are dont_touch, so repair neither sizes nor
+removes them. The flops are not, because the tree builder stops at a dont_touch
+flop, and with the clock tied low nothing times them. The scan checks skip
+names that begin with ``spare_``.
+
+Note that no cluster stands in the SRAM tiles or their channels, where the
+unpackers are, and none east of x = 62 um in the upper band. A change at a
+link's unpacker takes its cells from the clusters of column 2 (x = 86.7 um,
+rows 0 and 1) or from ``spare_r0_c4`` below station 2, up to about 100 um away.
+
 Clocking
 --------
 

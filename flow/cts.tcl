@@ -280,13 +280,88 @@ foreach sram $srams {
 }
 detailed_placement
 
+# Link input registers one stage early
+# The link inputs arrive with no delay after the mean clock arrival, so each
+# input register needs one or two hold cells when it is clocked with the
+# registers around it. These paths have over 70 ps of setup slack, so each
+# leaf's input registers get a leaf buffer of their own, fed one level further
+# up the tree, and the hold cells go.
+if {$early_input_levels > 0} {
+    set input_flops {}
+    foreach bterm [$block getBTerms] {
+        if {![string match link_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set pending [list [$bterm getNet]]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    lappend pending [[output_iterm $inst] getNet]
+                } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    dict set input_flops [$inst getName] $inst
+                }
+            }
+        }
+    }
+    set by_leaf {}
+    dict for {name flop} $input_flops {
+        set clock_net [[$flop findITerm CLK] getNet]
+        set leaf [driver $clock_net]
+        if {$leaf eq "" || ![is_buffer $leaf] || [clock_depth $clock_net clk_core] <= 0} {
+            continue
+        }
+        dict lappend by_leaf [$clock_net getName] $flop
+    }
+    set input_master [$db findMaster $early_input_cell]
+    set index 0
+    dict for {leaf_name flops} $by_leaf {
+        set feed [[input_iterm [driver [$block findNet $leaf_name]]] getNet]
+        for {set level 0} {$level < $early_input_levels} {incr level} {
+            set parent [driver $feed]
+            if {$parent ne "" && [is_buffer $parent]} {
+                set feed [[input_iterm $parent] getNet]
+            }
+        }
+        set buffer [odb::dbInst_create $block $input_master link_input_clock_${index}_buffer]
+        set net [odb::dbNet_create $block link_input_clock_$index]
+        $net setSigType CLOCK
+        [input_iterm $buffer] connect $feed
+        [output_iterm $buffer] connect $net
+        set x 0
+        set y 0
+        foreach flop $flops {
+            set pin [$flop findITerm CLK]
+            $pin disconnect
+            $pin connect $net
+            lassign [centre $pin] px py
+            incr x $px
+            incr y $py
+        }
+        set x [expr {$x / [llength $flops]}]
+        set y [expr {$y / [llength $flops]}]
+        $buffer setLocation [expr {$x - [$input_master getWidth] / 2}] [expr {$y - [$input_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts "cts: [dict size $input_flops] link input registers on $index leaf buffers of their own, fed \
+        $early_input_levels level above their leaf"
+    detailed_placement
+}
+
 # Scan chains by clock leaf
 # The chains from placement cross leaves on most hops, and each such hop
 # takes hold cells for the skew between the leaves. They are cut again here,
 # before any repair, so that nearly every hop stays on one leaf.
 if {$scan_order_by_leaf} {
     source flow/scan_order.tcl
-    scan_order::reorder $scan_chains $fabric_chain
+    estimate_parasitics -placement
+    scan_order::reorder $scan_chains $fabric_chain $scan_order_band
 }
 
 # Constraints again, with port delays from the tree's mean arrival

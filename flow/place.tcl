@@ -36,6 +36,12 @@ repair_design_all_ports
 # (216 ps of bare wire on one path). Repairing them here keeps the clock tree
 # stage from starting with that debt.
 repair_timing -setup
+
+# Spare cells go in after the repairs, so that the placement by timing is
+# the same as without them and only the legalizer makes room.
+if {$spare_clusters} {
+    source flow/spares.tcl
+}
 detailed_placement
 check_placement -verbose
 

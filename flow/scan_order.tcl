@@ -2,6 +2,7 @@
 
 namespace eval scan_order {
     variable ports
+    variable band
     array set ports {}
 }
 
@@ -200,12 +201,24 @@ proc scan_order::leaf_walk {leaves columns} {
     return $order
 }
 
+# Inside each band of the column, the leaves go from the latest clock to the
+# earliest, so that a hop between leaves launches no earlier than it captures
+# and needs no hold cell. The bands keep those hops short.
 proc scan_order::column_walk {leaves} {
+    variable band
     set by_x [lsort -integer -index 0 $leaves]
     set half [expr {[llength $by_x] / 2}]
-    set up [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
-    return [concat $up $down]
+    set up {}
+    foreach leaf [lrange $by_x 0 [expr {$half - 1}]] {
+        lappend up [list [expr {[lindex $leaf 1] / $band}] [lindex $leaf 3] $leaf]
+    }
+    set down {}
+    foreach leaf [lrange $by_x $half end] {
+        lappend down [list [expr {[lindex $leaf 1] / $band}] [lindex $leaf 3] $leaf]
+    }
+    set up [lsort -integer -index 0 [lsort -real -decreasing -index 1 $up]]
+    set down [lsort -integer -decreasing -index 0 [lsort -real -decreasing -index 1 $down]]
+    return [lmap entry [concat $up $down] {lindex $entry 2}]
 }
 
 # Flops of a domain in leaf order, each leaf walked from where the last one ended
@@ -219,7 +232,8 @@ proc scan_order::domain_order {groups columns x y} {
             incr sum_y [lindex $flop 1]
         }
         set count [llength $flops]
-        lappend leaves [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $flops]
+        set arrival [get_property [sta::db_to_sta_pin [[lindex $flops 0 2] findITerm CLK]] arrival_min_rise]
+        lappend leaves [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $flops $arrival]
     }
     set order {}
     foreach leaf [leaf_walk $leaves $columns] {
@@ -293,9 +307,11 @@ proc scan_order::report {label chain order leaf_of dbu} {
     return [list $inside $across $wire]
 }
 
-proc scan_order::reorder {chains fabric_chain} {
+proc scan_order::reorder {chains fabric_chain band_height} {
+    variable band
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set band [expr {round($band_height * $dbu)}]
 
     # Scan flops by domain and leaf
     set flops {}

@@ -37,6 +37,25 @@ set fabric_chain 15
 set place_density 0.62
 set place_seed 1
 
+# Spare cells
+# A cluster every 130 rows and 650 sites (35.1 um) each way, laid out in rows
+# of up to 4.32 um. Each holds the cells below by type and count, with their
+# inputs on one tie cell.
+set spare_pitch 35.1
+set spare_width 4.32
+set spare_mix {
+    inv INVx2_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    ao22 AO22x1_ASAP7_75t_L 1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    buf BUFx2_ASAP7_75t_L 2
+    sdfh SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree's trunks are routed, instead of
 # the platform's average of all layers, which is nearly three times as resistive.
@@ -78,7 +97,8 @@ set notch_pins 0
 set clock_gate_test_pins 0
 set sram_clock_gates 0
 set scan_order_by_leaf 0
-set spare_cells 0
+set early_input_levels 0
+set spare_clusters 0
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "lp"} {
     source flow/settings_lp.tcl
 }

@@ -13,11 +13,16 @@ set sram_clock_gate_cell ICGx5_ASAP7_75t_L
 # level further up the tree to keep the SRAM early.
 set sram_clock_levels 3
 
-# Scan chains by clock leaf, after the tree
+# Scan chains by clock leaf, after the tree, latest leaf first in bands of 20 um
 set scan_order_by_leaf 1
+set scan_order_band 20.0
 
 # Spare cells
-set spare_cells 0
+set spare_clusters 1
 
 # Hold repair
 set hold_margin 4
+
+# Link input registers on leaf buffers of their own, one level up the tree
+set early_input_levels 1
+set early_input_cell BUFx8_ASAP7_75t_L
