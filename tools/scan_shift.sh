@@ -31,8 +31,8 @@ EOF
     netlist=$work/layout.v
 fi
 
-# Scan flops, which the chains must hold between them
-scan_flops=$(grep -cE '^\s*SDFH\w+_ASAP7_75t_\w+\s' "$netlist")
+# Scan flops, which the chains must hold between them, spares left out
+scan_flops=$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+\s' "$netlist" | grep -cvE '^\s*\S+\s+spare_')
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $label"
 
 # Sources
