@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/mpu.toml
 CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check \
-	link-mask-bench link-mask-layout flow-gate-lm equiv-lm
+	link-mask-bench link-mask-layout flow-gate-lm equiv-lm lp-bench lp-route
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
@@ -66,7 +66,7 @@ vt-check: $(BUILD)/6_final.odb
 # compares with release 1.2, and their own sign-off runs stay as make
 # signoff-1.0, signoff-1.1 and signoff-1.2.
 SIGNOFF_STEPS := gds pin-eco link-mask-eco release-inputs lp lef-check-lp full-signoff-lp views-timing-lp \
-	floorplan-check-lp flow-gate-lp equiv-lp scan-check-lp reset-check-lp vt-check-lp cell-count-lp
+	gate-timing-lp floorplan-check-lp flow-gate-lp equiv-lp scan-check-lp reset-check-lp vt-check-lp cell-count-lp
 SIGNOFF_STEPS_1.0 := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check \
 	reset-check vt-check
 SIGNOFF_STEPS_1.1 := pin-eco lef-check-eco full-signoff-eco views-timing-eco equiv-eco scan-check-eco \
@@ -304,6 +304,36 @@ views-timing: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).txt $(VI
 	$(PYTHON) checks/views_compare.py --report $(SIGNOFF_RESULTS)/report.json --timing $(SIGNOFF_RESULTS)/timing \
 		--views $(VIEWS) --results $(VIEWS_TIMING)
 
+# Clock gate enables in both modes and the scan enable in shift mode, at SS and
+# FF on the hand-off netlist and SPEF (checks/gate_timing.tcl). Sign-off holds
+# scan_en by case analysis in both of its modes, so this is where it is timed.
+GATE_TIMING = $(BUILD)/gate_timing
+GATE_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+$(GATE_TIMING)/%.txt: $(VIEW_FILES) checks/gate_timing.tcl
+	mkdir -p $(GATE_TIMING)
+	rm -f $@
+	GATE_MODE=$(word 1,$(subst _, ,$*)) GATE_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS) \
+		VIEWS_SPEF=$(VIEWS_SPEF) WORK_DIR=$(GATE_TIMING) \
+		$(STA_RUN) checks/gate_timing.tcl > $@.log 2>&1 || (grep -E '^(gates:|FAIL)' $@.log; tail -5 $@.log; exit 1)
+	grep -E '^(gates:|PASS)' $@.log > $@
+
+.PHONY: gate-timing gate-timing-case
+gate-timing: $(foreach run,$(GATE_RUNS),$(GATE_TIMING)/$(run).txt)
+	@grep -h '^PASS' $^
+
+# A scan enable that settles 10 ps before the next shift edge must fail
+gate-timing-case: $(VIEW_FILES) checks/gate_timing.tcl tests/cases/gate_timing/late_scan_en.sdc
+	mkdir -p $(GATE_TIMING)/case
+	@if GATE_MODE=shift GATE_CORNER=slow VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(VIEWS_SPEF) WORK_DIR=$(GATE_TIMING)/case \
+			GATE_EXTRA_SDC=tests/cases/gate_timing/late_scan_en.sdc \
+			$(STA_RUN) checks/gate_timing.tcl > $(GATE_TIMING)/case/late_scan_en.log 2>&1; then \
+		echo "gate-timing-case: a late scan enable passes"; exit 1; \
+	fi
+	@grep -q '^FAIL gates: shift slow .* SE setup' $(GATE_TIMING)/case/late_scan_en.log \
+		|| { echo "gate-timing-case: the late scan enable fails, but not on an SE pin"; tail -5 $(GATE_TIMING)/case/late_scan_en.log; exit 1; }
+	@grep '^FAIL' $(GATE_TIMING)/case/late_scan_en.log
+
 # Bad inputs that the comparison must refuse, made from the run above by
 # tests/cases/views_timing/run_cases.py. Two cases time another model in the
 # slow sessions: the fast model, and the slow model as written, before its
@@ -335,7 +365,7 @@ LP_CONFIG := signoff/mpu_lp.toml
 LP_SIGNOFF_RESULTS := build/signoff/$(DESIGN)_lp
 LP_DESIGN = DESIGN_JSON=design.json
 
-.PHONY: lp-bench lef-check-lp full-signoff-lp views-timing-lp floorplan-check-lp flow-gate-lp equiv-lp \
+.PHONY: lp-bench lef-check-lp full-signoff-lp views-timing-lp gate-timing-lp floorplan-check-lp flow-gate-lp equiv-lp \
 	scan-check-lp reset-check-lp vt-check-lp cell-count-lp
 lp-bench: $(LM_SOURCE)/design.json $(PLATFORM)/files.tcl
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN)_lp_bench
@@ -350,6 +380,9 @@ full-signoff-lp: lp
 views-timing-lp: lp
 	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) SIGNOFF_RESULTS=$(LP_SIGNOFF_RESULTS) \
 		-o $(LP_BUILD)/6_final.odb views-timing
+
+gate-timing-lp: lp
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/6_final.odb gate-timing
 
 floorplan-check-lp: lp
 	$(PYTHON) checks/floorplan_check.py --def $(LP_BUILD)/3_place.def --netlist $(LP_BUILD)/1_synth.v \
