@@ -370,9 +370,23 @@ LP_DESIGN = DESIGN_JSON=design.json
 lp-bench: $(LM_SOURCE)/design.json $(PLATFORM)/files.tcl
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN)_lp_bench
 
-lef-check-lp: lp
+# The respin's abstract must keep release 1.2's pins and notch obstructions
+lef-check-lp: lp link-mask-eco
 	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/6_final.odb \
 		RECEIVER=$(LP_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
+	$(PYTHON) checks/abstract_same.py --abstract $(LP_BUILD)/views/$(DESIGN).lef \
+		--reference $(LM_BUILD)/views/$(DESIGN).lef
+
+# Release 1.0's abstract, whose link pins stop short of the notch, must fail that
+.PHONY: abstract-same-case
+abstract-same-case: gds views link-mask-eco
+	@if $(PYTHON) checks/abstract_same.py --abstract $(BUILD)/views/$(DESIGN).lef \
+			--reference $(LM_BUILD)/views/$(DESIGN).lef > $(BUILD)/abstract_same_case.log; then \
+		echo "abstract-same-case: release 1.0's abstract passes"; exit 1; \
+	fi
+	@grep -q '^FAIL pin link_' $(BUILD)/abstract_same_case.log \
+		|| { echo "abstract-same-case: it fails, but not on a link pin"; tail -3 $(BUILD)/abstract_same_case.log; exit 1; }
+	@tail -1 $(BUILD)/abstract_same_case.log
 
 full-signoff-lp: lp
 	$(SIGNOFF) run $(LP_CONFIG) $(LP_SIGNOFF_FLAGS)

@@ -97,7 +97,6 @@ set notch_pins 0
 set clock_gate_test_pins 0
 set sram_clock_gates 0
 set scan_order_by_leaf 0
-set early_input_levels 0
 set spare_clusters 0
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "lp"} {
     source flow/settings_lp.tcl

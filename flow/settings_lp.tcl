@@ -9,8 +9,9 @@ set clock_gate_test_pins 1
 set sram_clock_gates 1
 set sram_clock_gate_cell ICGx5_ASAP7_75t_L
 
-# A gate is slower than the buffer it replaces, so it takes its clock one
-# level further up the tree to keep the SRAM early.
+# A gate is slower than the buffer it replaces, so it takes its clock three
+# levels above the leaf, where release 1.2's buffer took one, to keep the SRAM
+# ahead of the registers that drive its inputs.
 set sram_clock_levels 3
 
 # Scan chains by clock leaf, after the tree, latest leaf first in bands of 20 um
@@ -21,8 +22,7 @@ set scan_order_band 20.0
 set spare_clusters 1
 
 # Hold repair
+# The chains no longer need the margin that placement-order hops took. The
+# last repair left 10 ps and sign-off read 8.2 to 8.5 ps in releases 1.0 to
+# 1.2, so routing and the ECOs take under 2 ps (doc/power.rst).
 set hold_margin 4
-
-# Link input registers on leaf buffers of their own, one level up the tree
-set early_input_levels 1
-set early_input_cell BUFx8_ASAP7_75t_L
