@@ -27,12 +27,15 @@ flow_source $rc_tcl
 # Register groups of at least 8 bits whose load enable is true in at most half
 # of the traffic cycles (doc/power.rst, "Power recovery"). Synthesis gates those
 # without a synchronous clear. One gate serves up to 64 bits, so each group
-# gets one gate and one leaf of the clock tree.
+# gets one gate and one leaf of the clock tree. The alignment buffers' hold
+# registers stay ungated: on their gated branch their data inputs took about
+# 240 hold cells. The unpackers' frame registers go by the names of the outputs
+# that they drive (commit_slot, commit_segments).
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set clock_gate_min_bits 8
 set clock_gate_max_bits 64
 set clock_gated_registers {
-    links[*].buffer/hold_data* links[*].buffer/hold_address* links[*].buffer/read_bits*
+    links[*].buffer/read_bits*
     links[*].unpacker/segment_high* links[*].unpacker/segment_middle*
     links[*].unpacker/commit_slot* links[*].unpacker/commit_segments*
     links[*].unpacker/count_bad* links[*].unpacker/window_bad*
