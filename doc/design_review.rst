@@ -527,3 +527,130 @@ ungated clock leaves, and the new wires across the die (42 to 177 um, setup at l
        and to read it back after a fabric reset.
      - Bench run ``link_mask``: a core reset clears the mask and the formerly
        masked links commit again; the fabric reset leaves it.
+
+Review of the low-power respin
+------------------------------
+
+Release 2.0 builds release 1.2's function again from RTL to GDS with less power
+(``doc/power.rst``, "Power recovery"): a clock gate in front of each SRAM,
+opened by its chip enable and by ``scan_en``, clock gates that synthesis puts on
+the register groups of the plan, the SRAM gates hung three tree levels above the
+leaf, scan chains cut again by clock leaf after the tree, a hold margin of 4 ps,
+and spare-cell clusters. A reviewer who had only the requirements, the
+specification, the power plan and the change worked cases through the first
+respin layout with static timing and simulation of its netlist. Checked and found
+sound in the same review: every gate's test pin on the ``scan_en`` tree, scan
+shift through all 16 chains of the final netlist, no chain ending on a
+synchronizer's first stage, four states after reset on the final netlist, no
+register with a reset behind a synthesized gate, the SRAM enables low through a
+core reset so that the LUTs keep their contents, LUT writes and ``LINK_MASK``
+writes through the gated SRAM clocks (bench runs ``ahb``, ``link_mask``,
+``core_reset`` and ``reset_race`` on the respin's RTL), no synthesized gate on a
+crossing register, setup and hold on the SRAM inputs, the port registers around
+the mean arrival, all 1,197 pins equal to release 1.2's, the locked bench
+unchanged, and the drop in shift mode with every gate open (the 20 SRAM clocks
+then take about 5.4 mW at 100 MHz, against 75.6 mW at the workload).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 27 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by, result
+   * - R7-1
+     - high
+     - The ``cell-count-lp`` step of ``make signoff`` ran ``checks/cell_count.py``,
+       which the reviewed commit did not hold, so the step failed on every run and
+       the cell and hold-cell targets were judged nowhere.
+     - The script is in, with the rule for hold repair cells (instances named
+       ``hold<N>``) and the utilization with and without spares. ``make
+       cell-count-case`` shows it failing on eight faulty DEFs.
+     - ``make cell-count-lp`` in the release run: PASS, 81,496 cells and 1,404
+       hold repair cells (``runs/2026-12-21_release20.rst``).
+   * - R7-2
+     - high
+     - CI checked nothing of release 2.0. A change that tied an SRAM gate's test
+       pin low in ``rtl/sram_256x32.sv`` would have landed.
+     - CI runs the respin's bench with coverage of mutants (``make lp-bench``) and
+       its flow through detailed routing (``make lp-route``).
+     - CI from a clean clone of the release commit with an empty home: 16 of 16
+       steps in 22 minutes, ``lp-bench`` and ``lp-route`` among them.
+   * - R7-3
+     - medium
+     - Both sign-off modes hold ``scan_en`` by case analysis, so no run timed it to
+       the 117 test pins of the clock gates or to the scan flops' SE pins. A scan
+       enable that falls inside a gate's setup window before the first capture
+       edge could give a short clock pulse.
+     - ``checks/gate_timing.tcl`` times ``scan_en`` at the shift clock, from each
+       domain's own clock, to every gate's SE pin and every scan flop's SE pin,
+       and every gate's enable in both modes, at SS and FF. ``make
+       gate-timing-case`` shows it failing on a scan enable that settles 10 ps
+       before the next edge.
+     - ``make gate-timing-lp`` in the release run: all four runs pass; the worst
+       SE setup is +7,439.5 ps at SS and the worst SE hold +61.8 ps at FF.
+   * - R7-4
+     - low
+     - The SRAM gates' enables are the thinnest margin of the change. The worst,
+       from ``timer.locked`` into the gate of link 0, had +47.2 ps at SS, and each
+       further tree level would cost it 35 to 40 ps.
+     - The gates stay three levels up. ``make gate-timing-lp`` reports the enable
+       slack of each kind of gate in every run.
+     - ``make gate-timing-lp`` in the release run: SRAM gate enables +57.5 ps
+       setup at SS and +134.9 ps hold at FF.
+   * - R7-5
+     - low
+     - The plan proposed 21 groups and 9.80 mW. Synthesis gated 14 of them (2,150
+       bits, 85 gates) and saves about 4.5 mW of the plan's figures. The plan listed
+       the bridge and slave access registers, which are crossing registers, and the
+       script names the unpackers' frame registers by their output names.
+     - The plan now states which groups are gated and why the rest are not
+       (a synchronous clear, 4-bit slot enables, crossing registers, and the hold
+       cost of the alignment buffers' hold registers, found after the review),
+       and the script says why it names the frame registers so. The respin gates
+       six groups with 69 gates (1,446 bits), about 3.0 mW by the plan.
+     - Sign-off power run of the release: 96.5 mW against the goal of 130 mW
+       (``runs/2026-12-21_release20.rst``).
+   * - R7-6
+     - low
+     - ``doc/clocking.rst`` still described a BUFx12f beside each SRAM one level
+       up, release 1.2's arrivals, placement-order chains and a 10 ps margin.
+     - The clocking notes describe the gates, their levels and arrivals, the chain
+       order and the margin of release 2.0.
+     - ``doc/clocking.rst``, section "Release 2.0".
+   * - R7-7
+     - low
+     - With ``scan_en`` high every gate is open, and the SRAM enables come from
+       shifting flops, so a scan test writes the LUTs and alignment SRAMs at
+       random. Release 1.2 behaves the same way.
+     - The interface says that the LUTs must be loaded again after a scan test.
+     - ``doc/interface.rst``, section "Scan test", and the software notes of
+       ``doc/integration.rst``, section "Release 2.0".
+   * - R7-8
+     - note
+     - The equivalence check compares the SRAMs at their pins, and the SRAM clock
+       pin is now gated, so the respin's RTL is not proved equal to release 1.2's.
+     - None in the design. The respin's function rests on the locked bench, whose
+       runs all pass on its RTL and both netlists, and on the SRAM model, in which
+       an edge with the enable low changes nothing. The netlists are proved equal
+       to the respin's RTL.
+     - Bench and gate-level runs of the release run.
+   * - R7-9
+     - note
+     - Two mutants of an SRAM gate cannot be seen by the bench: its enable held
+       high (release 1.2's behaviour) and its test pin held low (the bench never
+       raises ``scan_en``).
+     - None needed if sign-off sets them aside by its rules for power-saving
+       enables and for test pins held by ``[[inserted]]``.
+     - Mutants of the release run: 30 of 30 and 20 of 20 caught; one set aside
+       and nine redrawn by these rules (``doc/verification.rst``).
+   * - R7-10
+     - note
+     - Each alignment buffer reads its SRAM eight times a crossing even for an
+       empty slot, which keeps the SRAM enable high on at least 22.9% of the
+       cycles, about 13.8 mW of the SRAM clock power that is left.
+     - Not taken. It is an RTL change that the plan did not ask for, and power is
+       well below its target without it. It stays listed as the next saving.
+     - none

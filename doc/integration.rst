@@ -27,6 +27,377 @@ clock arrival, the power and the static drop. Release 1.1's views are still buil
 ``make pin-eco`` into ``build/mpu_pin_eco/views``, and release 1.0's by
 ``make views`` into ``build/mpu/views``.
 
+Release 2.0, the low-power respin, takes release 1.2's place with the same outline,
+pins and bump map and with new views. The next section gives what changes for the
+chip, and the sections after it hold for release 2.0 wherever it gives no new
+figure.
+
+Release 2.0
+-----------
+
+Release 2.0 is the low-power respin of release 1.2. It has release 1.2's function
+exactly, ``LINK_MASK`` included, and takes release 1.2's place on the chip with the
+same outline, notch, pins, pin order, supply pins and bump map. Inside the L every
+cell and wire is new. ``make lp`` builds it from its RTL (``rtl/``) into
+``build/mpu_lp``, with a clock gate in front of each SRAM, clock gates on the
+register groups that load on few cycles, scan chains cut again by clock leaf, a
+hold margin of 4 ps and 13 clusters of spare cells (``clocking.rst``, section
+"Release 2.0").
+
+The figures of this section come from the release run of release 2.0
+(``runs/2026-12-21_release20.rst``). Unless a table names another source, a figure
+is from the whole sign-off run of its layout. Every figure that rests on the SRAMs'
+typical-only views or estimated powers is an estimate, as for release 1.2.
+
+What the chip takes in anew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hand-off view of release 2.0 replaces release 1.2's. ``make lp`` writes them
+into ``build/mpu_lp/views``, with the merged GDS as ``build/mpu_lp/6_final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.2
+   * - GDS
+     - New. Every cell and wire inside the L is new, with the 13 spare clusters.
+   * - LEF abstract
+     - Byte for byte release 1.2's in the release run (sha256 c91f18ac...),
+       because the pins are the same and the obstructions cover the whole L on
+       every layer. It is handed off with the other views all the same.
+   * - Liberty models at SS, TT and FF
+     - New. The trees and the paths of every port register are new.
+   * - Netlist
+     - New, with 101 clock gates where release 1.2 has 12
+   * - SPEF
+     - New
+   * - SDC of ``func`` and ``shift``
+     - New. The ``clk_core`` port budgets count from another reference register,
+       ``stations[1].converter.insert_payload[23]``, in place of
+       ``links[7].buffer.slot_count[60]``. The ``ahb_hclk`` one is still
+       ``slave.hrdata[15]``.
+
+``make views-timing-lp`` times release 2.0's views against its whole sign-off run,
+as `Timing views`_ describes for release 1.2, and in the release run it failed. The
+netlist with the SPEF and each mode's SDC came within 1.39 ps of sign-off (3 ps
+allowed), the reference registers within 0.99 ps of sign-off's mean arrival (3 ps
+allowed), and the models within 3.52 ps of sign-off's port paths (5 ps allowed).
+Against the flat netlist, however, the models missed the 2 ps tolerance on 20
+figures, every one of them on the ``clk_core`` ports. The ``ahb_hclk`` ports stay
+within 0.98 ps.
+
+.. list-table:: Largest differences of the models, ``clk_core`` ports, release run (ps)
+   :header-rows: 1
+
+   * - Corner and mode
+     - Check
+     - Sign-off
+     - Flat netlist
+     - Model
+   * - SS, ``func``
+     - link input setup (``link_bc0``)
+     - 64.50
+     - 64.50
+     - 67.79
+   * - SS, ``func``
+     - primitive output hold
+     - 95.63
+     - 95.63
+     - 98.98
+   * - SS, ``shift``
+     - primitive output hold
+     - 85.84
+     - 85.84
+     - 89.36
+   * - FF, ``func``
+     - link input hold (``link_data[24]``)
+     - 8.64
+     - 9.23
+     - 7.16
+
+The models are optimistic by up to 3.52 ps against sign-off on link input setup
+and primitive output hold, and pessimistic on link input hold at FF. Until the
+models are within tolerance, a chip that times the block with them should keep
+3.5 ps of margin on the ``clk_core`` port paths, or time the netlist with the SPEF
+instead, which agrees with sign-off.
+
+What stays
+~~~~~~~~~~
+
+The sign-off run holds the layout to release 1.2's final DEF in its frozen check
+(``signoff/mpu_lp.toml``), which found no change of the ports, the pin order, the
+pins or the outline. ``make lef-check-lp`` compares the abstract with release
+1.2's (``checks/abstract_same.py``), and all 1,197 pins, the supply pins included,
+and all 1,219 obstructions within 5 um of the notch edges are equal. In the same
+step the layout tool and OpenROAD each routed the abstract to a stand-in receiver
+that fills the notch, 1,195 nets with no violation. Sign-off fed the grid from the
+same bump points as for release 1.2 (960 for VDD, 752 for VSS). The notch, the pin
+table, the supply straps and the bump map of these notes therefore hold for release
+2.0 as they stand.
+
+Clock latency and port margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip balances against the register means below, which sign-off and
+``flow/clock_latency.tcl`` on the hand-off views give alike. The SRAM and clock gate
+arrivals are in ``clocking.rst``, section "Release 2.0".
+
+.. list-table:: What changes in `What the chip must provide`_
+   :header-rows: 1
+
+   * - Figure
+     - ``clk_core``
+     - ``ahb_hclk``
+   * - Latency to balance against, SS, TT and FF
+     - 272.6, 203.2 and 163.9 ps
+     - 81.6, 61.4 and 49.6 ps
+   * - Transition at the root buffer's input as signed off, SS, TT and FF
+     - 56.4, 42.4 and 35.8 ps
+     - 27.5, 19.5 and 15.6 ps
+
+The ``clk_core`` latency is 10.6 ps longer at SS than in release 1.2 and the
+``ahb_hclk`` latency 11.7 ps longer, so a chip tree built for release 1.2 must be
+balanced again. The ``clk_core`` root buffer now stands at (84.6, 56.2) um, 56 um
+above the clock pin and 27 um to its left, so with the same BUFx4 drive at the pin
+the edge at its input is slower than in release 1.2.
+
+Inside the block, the port registers lie within 18.3 ps of the mean at SS, 14.3 ps
+at TT and 12.1 ps at FF (sign-off allows 35.6 ps), any two registers joined by a
+path are within 36.8 ps of each other, and the clock slew at register pins is
+28.4 ps at TT.
+
+.. list-table:: Port budgets and margins of release 2.0
+   :header-rows: 1
+
+   * - Interface
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Links in
+     - 64.5 (``link_bc0``)
+     - 8.6 (``link_data[24]``)
+   * - Primitives out
+     - 79.9
+     - 45.3
+   * - AHB-Lite in, ``ahb_hresetn`` included
+     - 1930
+     - 4.4 (``ahb_hwdata[20]``)
+   * - AHB-Lite out
+     - 1986
+     - 58.6
+   * - Scan in, ``shift``
+     - 7700
+     - 20.9 (``scan_in[15]``)
+   * - Scan out, ``shift``
+     - 7712
+     - 51.0
+
+The budgets are those of `Port budgets and margins`_. The slacks are the worst
+over each interface's paths in the timing reports of the sign-off run. The
+hold slack of 4.4 ps on ``ahb_hwdata[20]`` is the block's worst hold, so on the
+AHB-Lite inputs the chip's launching flops must not be clocked earlier than the
+block's mean ``ahb_hclk`` arrival by more than that.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off computes the power in the same way as for release 1.2, at TT in ``func``
+from the activity of the bench's workload run, with the same estimates added for the
+SRAMs. The table sums the run's power of each instance by the unit that its name
+gives, as for release 1.2. The register clock gates are counted with their units,
+and the 20 SRAM clock gates with the clock trees.
+
+.. list-table:: Power by unit at the workload, release 2.0 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Power
+   * - Alignment buffer SRAMs, 16 fakeram7_128x64, estimate
+     - 16
+     - 66.6 (18.6 from Liberty, 48.0 estimated)
+   * - Lookup SRAMs, 4 fakeram7_256x32, estimate
+     - 4
+     - 11.1 (3.1 from Liberty, 8.0 estimated)
+   * - Link unpackers (``links[*].unpacker``)
+     - 7,927
+     - 2.62
+   * - Alignment buffer logic (``links[*].buffer``)
+     - 10,918
+     - 4.24
+   * - Timer (``timer``)
+     - 431
+     - 0.19
+   * - Station converters (``stations[*].converter``)
+     - 5,918
+     - 3.56
+   * - Ghost cancel (``cancel``)
+     - 33,730
+     - 0.49
+   * - Rank sorter (``sorter``)
+     - 8,984
+     - 0.10
+   * - Registers, bridge, slave and reset synchronizers
+     - 3,008
+     - 1.02
+   * - Clock trees, with the 20 SRAM clock gates
+     - 745
+     - 5.99
+   * - Repair, hold and port buffers and the ``scan_en`` tree at the top level
+     - 9,835
+     - 0.54
+   * - Spare cells
+     - 195
+     - 0.0002
+   * - Total, estimate
+     - 81,711
+     - 96.5
+
+The SRAMs take 77.7 mW and the logic 18.7 mW, against 134.4 mW and 21.6 mW in
+release 1.2. Almost all of the saving is the SRAM clock pins, which now see an edge
+only when the SRAM is enabled. At 0.7 V the 96.5 mW are 137.8 mA on each rail,
+6.9 mA per VDD bump and 8.6 mA per VSS bump on average.
+
+.. list-table:: Static drop at the workload power, release 2.0, estimate
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Average
+     - Left of 21 mV
+   * - VDD
+     - 9.09 mV (1.30%)
+     - SRAM of link 1, at (111.96, 163.08)
+     - 0.89 mV
+     - 11.9 mV
+   * - VSS
+     - 10.1 mV (1.45%)
+     - clock leaf buffer ``clkbuf_leaf_23_clk_core``, at (142.45, 145.26)
+     - 1.10 mV
+     - 10.9 mV
+
+Both rest on the estimated SRAM powers, as for release 1.2.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports, clocks and count, but the clock tree stage cuts them
+again by clock leaf (``clocking.rst``, section "Release 2.0"), so every chain has a
+new order and length and the test patterns must be generated again from release
+2.0's netlist. Every stage still inverts, so a chain inverts when its length is odd.
+The lengths and polarities below are those that the scan shift simulation of the
+release run measured on the final netlist (``make scan-check-lp``), and they agree
+with the clock tree stage's log.
+
+.. list-table:: Scan chains of release 2.0
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk_core``
+     - 931
+     - inverted
+   * - 1 to 14
+     - ``clk_core``
+     - 932
+     - same
+   * - 15
+     - ``ahb_hclk``
+     - 88
+     - same
+
+The chains hold the same 14,067 flops as in release 1.2, and the 26 spare flops are
+on none of them. A pattern load takes 932 shifts, 15 fewer than release 1.2's 947.
+The shift mode, its budgets and the reset bypass are as `Shift`_ describes. The
+chains now end on other flops, and which ``scan_out`` bits stay unknown after reset
+(`After reset`_) was not measured again for release 2.0.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 holds 13 clusters of spare cells for later changes on the metal
+layers alone. Each cluster contains the same 15 cells on two rows, 4.32 um wide from
+its origin: two INVx2, two NAND2x1, two NOR2x1, one each of AOI22x1, OAI22x1, AO22x1
+and AOI21x1, two BUFx2, two SDFHx1 scan flops and the TIELOx1 that ties them. The
+pool therefore holds 26 each of INVx2, NAND2x1, NOR2x1, BUFx2 and SDFHx1, 13 each of
+AOI22x1, OAI22x1, AO22x1 and AOI21x1, and 13 tie cells, 195 cells in all
+(``checks/cell_count.py`` on the final DEF).
+
+Each instance is named ``spare_r<row>_c<column>_<type>_<index>`` after its place on
+the grid, for example ``spare_r1_c2_nand2_0``. The types are ``inv``, ``nand2``,
+``nor2``, ``aoi22``, ``oai22``, ``ao22``, ``aoi21``, ``buf`` and ``sdfh``, the tie
+cell is ``spare_r<row>_c<column>_tielo`` and its net ``spare_r<row>_c<column>_tie``.
+Every input of a cluster is on that net, the flops' CLK, SE, SI and D included, and
+every output is open. The cells are fixed in the final DEF, and no scan chain holds
+the flops. The grid has a pitch of 35.1 um, and a grid point is left out where a
+cluster would come near an SRAM or the notch (``floorplan.rst``, section "Spare
+cells").
+
+.. list-table:: Spare clusters, origin of the lower left cell in um, from the final DEF
+   :header-rows: 1
+
+   * - Cluster
+     - x
+     - y
+   * - ``spare_r0_c0``
+     - 16.47
+     - 18.63
+   * - ``spare_r0_c1``
+     - 51.57
+     - 18.63
+   * - ``spare_r0_c2``
+     - 86.67
+     - 18.63
+   * - ``spare_r0_c4``
+     - 156.87
+     - 18.63
+   * - ``spare_r1_c0``
+     - 16.47
+     - 53.73
+   * - ``spare_r1_c1``
+     - 51.57
+     - 53.73
+   * - ``spare_r1_c2``
+     - 86.67
+     - 53.73
+   * - ``spare_r2_c0``
+     - 16.47
+     - 88.83
+   * - ``spare_r2_c1``
+     - 51.57
+     - 88.83
+   * - ``spare_r3_c0``
+     - 16.47
+     - 123.93
+   * - ``spare_r3_c1``
+     - 51.57
+     - 123.93
+   * - ``spare_r4_c0``
+     - 16.47
+     - 159.03
+   * - ``spare_r4_c1``
+     - 51.57
+     - 159.03
+
+A change near the links' unpackers finds the nearest spares in column 2 (rows 0
+and 1) or in ``spare_r0_c4`` below station 2, since no cluster stands in the SRAM
+tiles or their channels. The clusters draw leakage only, 0.21 uW in all at the
+workload.
+
+Software
+~~~~~~~~
+
+With ``scan_en`` high every clock gate of the block is open, the SRAM gates
+included, and the SRAM enables come from registers that are shifting. A scan test
+therefore writes the alignment and LUT SRAMs at random, and software must apply
+both resets and load every LUT entry again after one (``interface.rst``, section
+"Scan test"). Release 1.2 behaves the same way, because its SRAMs are clocked on
+every edge. Everything else that software does is as for release 1.2 (`Resets`_).
+
 Outline and notch
 -----------------
 

@@ -388,7 +388,8 @@ The slave answers with a two-cycle ERROR response, and changes nothing, for a si
 other than 32 bits, an address that is not word aligned or not in the table, a write
 to ``INFO`` or ``STATUS``, a write of 0 to ``DEPTH``, and any transfer while the
 core is in reset. Releases 1.0 and 1.1 have no ``LINK_MASK`` and answer ERROR at
-0x014 as well. In every release 0x018 and 0x01C are unmapped.
+0x014 as well. In every release 0x018 and 0x01C are unmapped. Release 2.0 has
+release 1.2's function exactly, ``LINK_MASK`` included.
 
 Requests that meet
 ------------------
@@ -500,3 +501,16 @@ an acknowledge of an access from before the reset has left the synchronizer. A f
 leaves the core untouched: an access already captured by the core half completes
 there, without an acknowledge to the new fabric side, and the fabric's next access is
 not confused with it.
+
+Scan test
+---------
+
+In functional use ``scan_mode`` and ``scan_en`` are low. While ``scan_en`` is high,
+every clock gate of the block is open, the gates in front of the SRAMs included.
+The SRAMs' chip and write enables then come from registers that are shifting, so
+a scan test writes the alignment and LUT SRAMs at random. After a scan test, both
+resets must be applied and every LUT entry (0x1000 to 0x1FFC) must be written
+again, because a core reset keeps the LUT contents. The alignment SRAMs need
+nothing, since the core reset clears the slot counts and no stale entry is
+released. Release 1.2 behaves the same way, because its SRAMs are clocked on
+every edge.

@@ -680,6 +680,24 @@ reset gate. The slot table counts of a link share one gate, whose enable is
 feedback cells stay. The other enable registers are narrower than 8 bits or
 busier than half the traffic cycles. ``make power-plan`` lists them all.
 
+What the respin takes of this list is set by what synthesis can gate and by the
+hold cells that a gate brings. Synthesis turns a load enable into a gate only
+where the register has no synchronous clear, so the best-N lists, the segment
+counters, the window and mask registers and the timer's crossing registers keep
+their multiplexers. The slot tables have one 4-bit enable a slot, below the
+8-bit minimum, and a gate a link would take an RTL change that the targets do
+not need. The bridge and slave access registers are crossing registers
+(``signoff/mpu_common.toml``), whose capture must stay as it is, so they are
+left out too. The alignment buffers' hold registers were gated in the first
+builds, but on their gated branch of the tree their data inputs took about 240
+hold cells, and they stay ungated to meet the hold target
+(``runs/2026-12-21_lowpower.rst``). The respin therefore gates six groups of
+the table: ``read_bits`` of the alignment buffers, ``segment_high``,
+``segment_middle`` and the header registers of the unpackers, the converters'
+LUT port registers, and the timer's pending crossing. Each group gets one gate
+of up to 64 bits a link or station, 69 gates in all (``tools/synth_lp.tcl``).
+By the table above these save about 3.0 mW.
+
 Hold cells and the scan order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -853,3 +871,52 @@ even with the enables of the traffic window all the time (about 111 mW), and
 the cell count without any feedback cell removed would be 82,825, so the cell
 target rests on synthesis dropping at least 825 of them once the enables move
 to the gates.
+
+Release 2.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 2.0 (``runs/2026-12-21_release20.rst``) gives 96.48 mW at
+the workload, 81,496 placed cells and 1,404 hold repair cells, against the plan's
+89.5 mW, 79,488 cells and about 1,100 hold cells. ``flow/power_plan.py
+--classes-only`` splits its power run by the classes above.
+
+.. list-table:: Workload power by class, release 1.2 and release 2.0 (mW)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 2.0
+   * - SRAM clock pins
+     - 75.56
+     - 18.94
+   * - SRAM access
+     - 0.22
+     - 0.21
+   * - SRAM leakage
+     - 2.58
+     - 2.58
+   * - SRAM estimate added by sign-off
+     - 56.00
+     - 56.00
+   * - Flip-flops
+     - 13.21
+     - 10.82
+   * - Clock tree, clock gates included
+     - 6.34
+     - 6.04
+   * - Combinational cells, hold cells and buffers
+     - 1.88
+     - 1.76
+   * - Standard-cell leakage
+     - 0.14
+     - 0.12
+   * - All
+     - 155.93
+     - 96.48
+
+The SRAM gates saved 56.62 mW of clock pin power, as the plan said. The register
+gates saved 2.69 mW in flip-flops and clock tree together, less than the 3.0 mW of
+the six groups they serve, and the cells and hold cells came out above the plan
+because fewer feedback cells went and the gated branches add skew
+(``runs/2026-12-21_lowpower.rst``). At the workload the static drop is 1.30% on
+VDD and 1.45% on VSS, with the bump map unchanged.

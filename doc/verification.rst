@@ -323,6 +323,162 @@ catches every one in the ``link_mask`` run.
      - ``LINK_MASK`` reads back rotated by one bit
      - Read-back of 0xA5A5
 
+Low-power respin (release 2.0)
+------------------------------
+
+Release 2.0 must do exactly what release 1.2 does, so it is verified with release
+1.2's bench, unchanged. The testbench, the cases and the model are those that
+``make link-mask-source`` writes to ``build/mpu_link_mask/source`` from
+``tb/``, ``tests/cases/`` and the patches of ``eco/link_mask``, and none of these
+files changed for the respin. What changed is the RTL under test, ``rtl/`` with
+``design.json``, and its sign-off configuration, ``signoff/mpu_lp.toml``. The
+figures below come from the release run of release 2.0
+(``runs/2026-12-21_release20.rst``).
+
+In the whole sign-off run of ``signoff/mpu_lp.toml`` every one of the eleven runs
+printed ``BENCH PASS`` on ``rtl/`` (6.5 s of RTL simulation in all), and every run
+passed in gate-level simulation of the synthesized and of the final netlist from
+each of the four initial states. The workload run measured 35 cycles a crossing,
+128 segments a crossing and a cancel-and-sort latency of 12 cycles, as for release
+1.2. The runs reach 100% of the lines (633 of 633) and 99.6% of the branches (241
+of 242). The branch left is again the ``scan_mode`` bypass of the reset
+synchronizer (``rtl/reset_sync.sv``, line 18).
+
+Sign-off draws its mutants from the respin's RTL, so the SRAM wrappers and their
+clock gates are among the candidates. The bench caught 30 of 30 mutants over all
+modules and 20 of 20 in control logic. One of them held the clock of the LUT SRAM
+of station 3 open (``rtl/sram_256x32.sv``), and the ``fabric_reset`` run caught it.
+One mutant in each draw was proved equivalent. Sign-off sets aside, without proof,
+a mutant that changes only a RAM's idle pins, unused reads or word order, or scan
+mode. It set aside one mutant of the draw over all modules (an inverted address bit
+of link 3's alignment SRAM) and nine more that it drew again. Note that the bench
+cannot see an SRAM gate whose enable is held high, which is release 1.2's
+behaviour, or whose test pin is held low, because it never raises ``scan_en``.
+Such mutants fall under these rules. CI runs the same bench with mutants on the
+respin's RTL at every landing (``make lp-bench``).
+
+The equivalence check compares the SRAMs at their pins, and the SRAM clock pin is
+now behind a gate, so ``rtl/`` cannot be proved equal to release 1.2's RTL. The
+two are tied together only through the bench, whose eleven runs pass on both,
+and through the SRAM model, in which an edge with the chip enable low changes
+nothing. The netlists, on the other hand, are proved equal to ``rtl/``.
+
+.. list-table:: Equivalence of release 2.0
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result in the release run
+   * - Sign-off, final netlist against the synthesized netlist
+     - PASS. All 815 outputs, all 14,089 register next states and all 1,356 SRAM
+       inputs proved equal, with ``scan_en`` and ``scan_mode`` at 0.
+   * - Sign-off RTL check, synthesized netlist against ``rtl/``
+     - PASS. All 815 outputs, 14,045 of 14,057 register next states, the clocks
+       and edges of all 14,037 registers and all 1,356 SRAM inputs proved equal.
+       12 of 44,302 compare points (event counters of ``registers``) rest on 64
+       random runs of 20,000 cycles, which gave no difference.
+   * - ``make equiv-lp``, final netlist against ``rtl/``
+     - PASS, with ``scan_en`` and ``scan_mode`` held at 0 and the 20 SRAMs
+       compared at their pins
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds releases 1.0 to 1.2 as inputs, builds release 2.0 with
+``make lp`` and runs the whole sign-off of ``signoff/mpu_lp.toml`` and the project's
+checks on it. In the release run sign-off passed every check:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 576 s
+   PASS  rtl          7 of 7 items passed, 1725 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS mpu_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff`` as a whole passed 15 of its 16 steps:
+
+.. code-block:: text
+
+   PASS lp (275 s)
+   PASS lef-check-lp (57 s)
+   PASS full-signoff-lp (1748 s)
+   FAIL views-timing-lp (527 s)
+   PASS gate-timing-lp (246 s)
+   ...
+   failed: views-timing-lp
+   15 passed, 1 failed
+
+.. list-table:: Project checks of release 2.0 in the release run
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Scan shift through every chain (``make scan-check-lp``)
+     - PASS, 16 chains and 14,067 flops on the final netlist, no mismatch
+   * - Four-state reset simulation (``make reset-check-lp``)
+     - PASS on ``rtl/`` and on the final netlist
+   * - Equivalence of the final netlist with ``rtl/`` (``make equiv-lp``)
+     - PASS, see the equivalence table above
+   * - Clock gate and scan enable timing (``make gate-timing-lp``)
+     - PASS in all four runs (``doc/clocking.rst``, section "Release 2.0")
+   * - Cell count (``make cell-count-lp``)
+     - PASS, 81,496 placed cells (at most 82,000) and 1,404 hold repair cells
+       (at most 1,500), without fillers, taps, the 195 spares and the SRAMs
+   * - Abstract and notch (``make lef-check-lp``)
+     - PASS, pins and notch obstructions equal to release 1.2's, and the notch
+       routed by both routers with no violation
+   * - Floorplan and scan targets (``make floorplan-check-lp``)
+     - PASS
+   * - Flow gate (``make flow-gate-lp``)
+     - PASS, no router or antenna violation, hold +4.4 ps at FF
+   * - Vt mix (``make vt-check-lp``)
+     - PASS, 1.19% SLVT
+   * - Hand-off views against sign-off (``make views-timing-lp``)
+     - FAIL. The Liberty models differ from the flat netlist by up to 3.52 ps on
+       the ``clk_core`` ports, where 2 ps is allowed (``doc/integration.rst``,
+       section "Release 2.0")
+
+New checks
+~~~~~~~~~~
+
+Three checks came with the respin. Each has a bad input that it must reject,
+kept under ``tests/cases/`` or made by a committed script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Check
+     - Passes when
+     - Bad input (outside ``make signoff``)
+   * - ``checks/gate_timing.tcl`` (``make gate-timing-lp``)
+     - Every clock gate's enable meets setup and hold in ``func`` and
+       ``shift`` at SS and FF, and in ``shift`` ``scan_en``, timed as an input
+       at the 100 MHz shift clock, meets them at every gate's SE pin and every
+       scan flop's SE pin. Sign-off holds ``scan_en`` by case analysis in both
+       modes, so this is the only place where it is timed.
+     - ``make gate-timing-case``: a scan enable that settles 10 ps before the
+       next shift edge (``tests/cases/gate_timing/late_scan_en.sdc``) must fail
+       on an SE pin.
+   * - ``checks/cell_count.py`` (``make cell-count-lp``)
+     - The final DEF has at most 82,000 placed cells without fillers, taps,
+       spares and SRAMs, and at most 1,500 hold repair cells (instances named
+       ``hold<N>``). It also prints the utilization with and without the spares.
+     - ``make cell-count-case``: a sound DEF that passes and fails on goals below
+       its counts, and seven faulty DEFs (cut inside COMPONENTS, a wrong entry
+       count, an unparsed statement, an unplaced cell, an unknown master, a
+       wrong outline, a missing file), made by
+       ``tests/cases/cell_count/make_cases.py``.
+   * - ``checks/abstract_same.py`` (in ``make lef-check-lp``)
+     - Every pin of the respin's abstract, and every obstruction within 5 um of
+       the notch edges, equals release 1.2's.
+     - ``make abstract-same-case``: release 1.0's abstract, whose link pins stop
+       short of the notch edge, must fail on a link pin.
+
+The three bad-input cases are not steps of ``make signoff`` and were not run in the
+release run.
+
 Open points of the interface
 ----------------------------
 

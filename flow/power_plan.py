@@ -297,40 +297,8 @@ def pct(fraction, digits=1):
     return f"{100 * fraction:.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", required=True, help="folder of a sign-off power run")
-    parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
-    parser.add_argument("--libraries", required=True, help="folder of the kit's NLDM libraries")
-    parser.add_argument("--registers", required=True, help="register record of synthesis")
-    parser.add_argument("--duty", required=True, help="enable counts of the whole workload run")
-    parser.add_argument("--duty-traffic", required=True, help="enable counts of the traffic window")
-    parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--hold-fast", required=True, help="hold_paths.tcl table, fast corner")
-    parser.add_argument("--hold-slow", required=True, help="hold_paths.tcl table, slow corner")
-    parser.add_argument("--hold-margin-ps", type=float, default=10.0, help="hold-repair margin of the layout")
-    parser.add_argument("--new-margin-ps", type=float, default=4.0, help="proposed hold-repair margin")
-    parser.add_argument("--scan-chains", type=int, default=16, help="scan chains of the new order")
-    parser.add_argument("--spare-cells", type=int, default=1000, help="spare cells to cost")
-    parser.add_argument("--minimum-width", type=int, default=8, help="narrowest group worth a clock gate")
-    parser.add_argument("--maximum-duty", type=float, default=0.5, help="highest duty in the traffic window worth a clock gate")
-    arguments = parser.parse_args()
-
-    run = Path(arguments.signoff)
-    instances = read_instances(run / "power" / "instances.tsv")
-    activity = read_activity(run / "activity" / "activity.tcl")
-    figures = read_report(run / "report.json")
-    estimates = read_macro_estimates(arguments.limits)
-    srams = {name: read_sram_liberty(arguments.libraries, name) for name in estimates}
-    cell_leakage = read_cell_leakage(arguments.libraries)
-    registers = read_registers(arguments.registers)
-    cycles, sram_cycles, duty_groups = read_duty(arguments.duty)
-    traffic_cycles, traffic_sram_cycles, traffic_groups = read_duty(arguments.duty_traffic)
-    cells, driver, loads = read_netlist(arguments.netlist)
-    hold_fast = read_hold(arguments.hold_fast)
-    hold_slow = read_hold(arguments.hold_slow)
-
-    # Power by unit and class
+def print_classes(instances, activity, figures, estimates, srams):
+    """Power by unit and class of one sign-off power run."""
     classes = ["SRAM clock", "SRAM access", "SRAM leakage", "SRAM estimate", "flops",
                "clock tree", "combinational", "cell leakage"]
     by_unit = defaultdict(lambda: defaultdict(float))
@@ -383,6 +351,59 @@ def main():
           f"clock_power_mw {figures['clock_power_mw']:.2f}, sequential_power_mw {figures['sequential_power_mw']:.2f}, "
           f"combinational_power_mw {figures['combinational_power_mw']:.2f}. The classes add up to {total * 1e3:.2f} mW.")
     print(f"Standard cells without fillers and taps: {placed}.\n")
+
+    return by_class, by_unit, sram_rows, total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, help="folder of a sign-off power run")
+    parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
+    parser.add_argument("--libraries", required=True, help="folder of the kit's NLDM libraries")
+    parser.add_argument("--registers", help="register record of synthesis")
+    parser.add_argument("--duty", help="enable counts of the whole workload run")
+    parser.add_argument("--duty-traffic", help="enable counts of the traffic window")
+    parser.add_argument("--netlist", help="final netlist")
+    parser.add_argument("--hold-fast", help="hold_paths.tcl table, fast corner")
+    parser.add_argument("--hold-slow", help="hold_paths.tcl table, slow corner")
+    parser.add_argument("--hold-margin-ps", type=float, default=10.0, help="hold-repair margin of the layout")
+    parser.add_argument("--new-margin-ps", type=float, default=4.0, help="proposed hold-repair margin")
+    parser.add_argument("--scan-chains", type=int, default=16, help="scan chains of the new order")
+    parser.add_argument("--spare-cells", type=int, default=1000, help="spare cells to cost")
+    parser.add_argument("--minimum-width", type=int, default=8, help="narrowest group worth a clock gate")
+    parser.add_argument("--maximum-duty", type=float, default=0.5, help="highest duty in the traffic window worth a clock gate")
+    parser.add_argument("--classes-only", action="store_true",
+                        help="only the power by unit and class, of any sign-off power run")
+    arguments = parser.parse_args()
+    if not arguments.classes_only:
+        missing = [option for option in ("registers", "duty", "duty_traffic", "netlist", "hold_fast", "hold_slow")
+                   if getattr(arguments, option) is None]
+        if missing:
+            parser.error("the plan needs " + ", ".join("--" + name.replace("_", "-") for name in missing))
+
+    run = Path(arguments.signoff)
+    instances = read_instances(run / "power" / "instances.tsv")
+    activity = read_activity(run / "activity" / "activity.tcl")
+    figures = read_report(run / "report.json")
+    estimates = read_macro_estimates(arguments.limits)
+    srams = {name: read_sram_liberty(arguments.libraries, name) for name in estimates}
+    cell_leakage = read_cell_leakage(arguments.libraries)
+    if arguments.classes_only:
+        print_classes(instances, activity, figures, estimates, srams)
+        return 0
+    registers = read_registers(arguments.registers)
+    cycles, sram_cycles, duty_groups = read_duty(arguments.duty)
+    traffic_cycles, traffic_sram_cycles, traffic_groups = read_duty(arguments.duty_traffic)
+    cells, driver, loads = read_netlist(arguments.netlist)
+    hold_fast = read_hold(arguments.hold_fast)
+    hold_slow = read_hold(arguments.hold_slow)
+
+    by_class, by_unit, sram_rows, total = print_classes(instances, activity, figures, estimates, srams)
+    leakage_by_vt = defaultdict(float)
+    for name, (cell, internal, switching, leakage) in instances.items():
+        if cell not in srams:
+            leakage_by_vt[vt_of(cell)] += leakage
+    placed = sum(1 for cell, *_ in instances.values() if not is_fill(cell) and cell not in srams)
 
     # SRAM enables and clock gating
     icg_power = [internal + switching + leakage for name, (cell, internal, switching, leakage) in instances.items()

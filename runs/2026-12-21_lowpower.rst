@@ -95,7 +95,7 @@ lower margin, and the hold registers ungated.
      - 1,515
      - +36.2
      - +7.1
-   * - The same at 4 ps with the hold registers of the alignment buffers ungated (71 gates)
+   * - The same at 4 ps with the hold registers of the alignment buffers ungated (69 gates)
      - 81,496
      - 1,404
      - +30.4

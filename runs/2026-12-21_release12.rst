@@ -2,8 +2,7 @@ Release 1.2: the link-mask ECO from a clean checkout
 ====================================================
 
 Release 1.2 is commit 04de6b3. We cloned the repository into a new folder with no
-``build/`` and nothing beside it but the shared lock, and ran the release as a new
-user would:
+``build/`` and ran the release as a new user would:
 
 .. code-block:: sh
 

@@ -259,3 +259,33 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass; notch test 0 with each router; 127 cells added, 294 nets routed
      - 85,318
      - 12,650
+   * - Release 2.0 development: spare clusters on release 1.0's netlist, before legalization (`record <2026-12-21_spares.rst>`__)
+     - b21f83c
+     - final
+     - +32.9
+     -
+     - +9.4
+     -
+     - 0 router markers
+     - 86,179
+     - not counted
+   * - Release 2.0 development: the respin's builds, SRAM gates, register gates, chains by leaf, the build that ships last (`record <2026-12-21_lowpower.rst>`__)
+     - 26a24f2
+     - final
+     - +30.4
+     -
+     - +4.4
+     -
+     - 0 router markers
+     - 81,711
+     - 12,403
+   * - Release 2.0: ``make signoff`` from a clean checkout (releases 1.0 to 1.2 rebuilt byte for byte, the respin, its sign-off and checks), then ``--release`` (`record <2026-12-21_release20.rst>`__)
+     - 26a24f2
+     - sign-off, SIGNOFF PASS with ``--record`` and with ``--release``; 15 of 16 steps, views timing failed
+     - +36.5 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass; notch test 0 with each router
+     - 81,711
+     - 12,403

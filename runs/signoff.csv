@@ -35,6 +35,24 @@ mpu_link_mask,setup_slack_ns,0.024649
 mpu_link_mask,synth_cells,74276
 mpu_link_mask,timed_endpoints,59729
 mpu_link_mask,wire_length_um,706750
+mpu_lp,bench_cancel_sort_latency_cycles,12
+mpu_lp,bench_crossing_cycles,35
+mpu_lp,bench_segments_per_crossing,128
+mpu_lp,bench_traffic_begin_ns,4169
+mpu_lp,bench_traffic_end_ns,5428
+mpu_lp,cell_area_um2,12403.5
+mpu_lp,core_area_um2,38257.9
+mpu_lp,die_area_um2,39114.1
+mpu_lp,excepted_endpoints,6042
+mpu_lp,exceptions,16
+mpu_lp,hold_slack_ns,0.004355
+mpu_lp,max_delays_ns,0.7127
+mpu_lp,period_ns,0.7127
+mpu_lp,power_mw,96.4829
+mpu_lp,setup_slack_ns,0.036485
+mpu_lp,synth_cells,72916
+mpu_lp,timed_endpoints,59907
+mpu_lp,wire_length_um,676479
 mpu_pin_eco,bench_cancel_sort_latency_cycles,12
 mpu_pin_eco,bench_crossing_cycles,35
 mpu_pin_eco,bench_segments_per_crossing,128

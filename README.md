@@ -13,83 +13,135 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 ## Targets and results
 
-Release 1.2 is commit 04de6b3. Its layout is release 1.1's with the per-link mask
-register `LINK_MASK` added by an all-layer ECO (`eco/link_mask.tcl`): 127 cells in
-free sites, no placed cell moved or removed. Every figure below comes from the release
-run on it ([runs/2026-12-21_release12.rst](runs/2026-12-21_release12.rst)):
-`make signoff` from a clean checkout with an empty `build/`, which rebuilt releases
-1.0 and 1.1 byte for byte, applied the ECO and gave SIGNOFF PASS with every project
-check passing, then `signoff run signoff/mpu_link_mask.toml --release`, which passed
-too. Paths through the SRAMs, the power and the drop rest on the SRAMs' typical-only
+Release 2.0 is commit 26a24f2. It is release 1.2's function built again from RTL to
+GDS for less power, in release 1.2's outline, notch, pins and bump map: each SRAM's
+clock behind a gate of its own, clock gates on the register groups that load on few
+cycles, scan chains ordered by clock leaf after the tree, and spare cells for later
+metal-only changes. Every figure below comes from its release run
+([runs/2026-12-21_release20.rst](runs/2026-12-21_release20.rst)): `make signoff`
+from a clean checkout with an empty `build/`, which rebuilt releases 1.0 to 1.2 byte
+for byte, built the respin and gave SIGNOFF PASS, with every project check but the
+views timing passing, then `signoff run signoff/mpu_lp.toml --release`, which passed too.
+Paths through the SRAMs, the power and the drop rest on the SRAMs' typical-only
 views and the specification's estimated SRAM powers, so those figures are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +24.6 ps |
-| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +8.5 ps at FF, +23.3 ps at SS |
-| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +47.5 ps at SS) |
-| Port registers around the mean clock arrival | 30 ps (sign-off applies 35.6 ps) | 11.3 ps |
-| Link inputs, 250 ps input delay | setup and hold >= 0 | +76.6 ps setup at SS, +8.7 ps hold at FF |
+| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +36.5 ps |
+| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +4.4 ps at FF, +22.0 ps at SS |
+| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +83.4 ps at SS) |
+| Port registers around the mean clock arrival | 30 ps (sign-off applies 35.6 ps) | 18.3 ps |
 | Crossing throughput (bench) | 35 cycles | 35, also with links masked |
 | Segments per crossing at full load (bench) | 128 | 128 |
 | Cancel-and-sort latency (bench) | 13 cycles | 12, also with links masked |
-| Utilization of the L | 56% | 56.0% (synthesized netlist of release 1.2 and SRAMs) |
-| Outline | 39,114.1 um2 bounding box | 39,114.1 um2 |
-| Placed instances | about 80,000 | 85,298 cells and 20 SRAMs (without fillers and taps) |
-| SLVT share of instances | at most 25% | 3.08% (`checks/vt_mix.py`) |
-| Static IR drop per rail | 3% | VDD 2.15% (15.0 mV), VSS 2.03% (14.2 mV) at 155.9 mW |
-| Link-mask ECO on release 1.1 (frozen check) | cells added at most 200, nets routed at most 300, no cell moved, resized or removed | 127 cells added, 294 nets routed, 0 moved, resized or removed |
-| Abutting receiver (`make lef-check-lm`) | routes with any router | 1,195 nets, 0 violations and 0 unrouted with the layout tool and with OpenROAD |
-| Shapes on M8, M9, V7, V8, or in the notch | none | none (GDS checks of `make link-mask-eco`) |
+| Power at the workload | at most 130 mW (release 2.0's goal) | 96.5 mW, from 155.9 mW in release 1.2 |
+| Placed cells (without fillers, taps, spares and SRAMs) | about 80,000; at most 82,000 (release 2.0's goal) | 81,496 cells and 20 SRAMs, from 85,298 (`checks/cell_count.py`) |
+| Hold repair cells | at most 1,500 (release 2.0's goal) | 1,404, from 3,752 |
+| Utilization of the L | 56% | 55.2% (synthesized netlist and SRAMs); the final layout fills 61.30% without spares and 61.37% with them |
+| Outline, notch, ports, pins | release 1.2's | unchanged (frozen check: 0 changes of ports, pin order, pins, outline; abstract's 1,197 pins and notch obstructions equal to release 1.2's) |
+| SLVT share of instances | at most 25% | 1.19% (`checks/vt_mix.py`) |
+| Static IR drop per rail | 3% | VDD 1.30% (9.1 mV), VSS 1.45% (10.1 mV) at 96.5 mW |
+| Shapes on M8, M9, V7, V8, or in the notch | none | none (GDS checks of `make lp`) |
 | Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
 | Line and branch coverage | 90% | 100% and 99.6% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
-| Planted faults of the mask | each caught | 3 of 3, by the bench |
-| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 2.1 ps (3 ps allowed), Liberty models within 3.3 ps at the ports (5 ps allowed) |
+| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 1.4 ps (3 ps allowed), Liberty models within 3.5 ps at the ports (5 ps allowed); the models' 2 ps fit to the flat netlist is missed (open) |
 
 ## Status
 
-**Signed off.** The release run gives SIGNOFF PASS for the whole `signoff run` on
-the layout that ships now (`signoff/mpu_link_mask.toml`, with `--release` too), and
-every project check of `make signoff` passes on it: the abstract with the notch test,
-the GDS checks, the timing views, floorplan, flow gate, equivalence with the patched
-RTL, scan shift through every chain at its new length, reset on the patched RTL and
-the final netlist, and Vt mix. `signoff/pending` is empty, so no item is open there.
-Releases 1.0 and 1.1 are rebuilt byte for byte as inputs of the ECO
+**Signed off, with one project check open.** The release run gives SIGNOFF PASS for
+the whole `signoff run` on the respin (`signoff/mpu_lp.toml`, with `--release` too),
+and every project check of `make signoff` passes on it but one: the abstract with
+the notch test and the comparison with release 1.2's abstract, the GDS checks, the
+gate timing, floorplan, flow gate, equivalence, scan shift through every chain,
+reset on the RTL and the final netlist, Vt mix and the cell counts. The views timing
+fails its 2 ps fit of the `clk_core` models to the flat netlist (up to 3.5 ps), while
+the models stay within the 5 ps promised against sign-off. `signoff/pending` is
+empty. Releases 1.0, 1.1 and 1.2 are rebuilt byte for byte as inputs
 (`runs/release_inputs.sha256`), and their own sign-off runs stay available as
-`make signoff-1.0` and `make signoff-1.1`.
+`make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2`.
 
-The RTL is frozen at N = 4 candidates per station, and the outline was fixed from
-the frozen netlist at 56% utilization of the L: a 223.56 x 174.96 um die with a
-74.52 x 87.48 um notch. Changes after release 1.0 are made as ECOs on the released
-database, with the RTL, bench and model changes as patches in `eco/`.
+The sources are laid out by release. `rtl/` and `design.json` hold the RTL that
+ships, release 2.0's, as plain files. `releases/1.0/` holds release 1.0's RTL and
+design file, from which releases 1.0, 1.1 and 1.2 are rebuilt. `tb/` and `model/`
+are release 1.0's bench and model; `eco/link_mask` patches them, with release 1.0's
+RTL, into release 1.2's copy under `build/mpu_link_mask/source` (`make
+link-mask-source`), whose bench and model release 2.0 uses unchanged. The flow
+scripts serve every release: `flow/settings_lp.tcl` turns on release 2.0's measures,
+and `tools/synth_lp.tcl` is its synthesis.
 
 Closed:
 - RTL of every unit at full size, with the reference model, the bench (11 runs with
   the mask's) and the Murphi models of the alignment buffer. Coverage, mutants,
-  gate-level simulation, equivalence and the RTL check pass, the last with no
-  retimed registers.
+  gate-level simulation, equivalence and the RTL check pass on the respin's RTL.
 - Layout from synthesis to GDS on M1 to M7 with no router marker. Setup and hold are
   met at SS, TT and FF in `func` and `shift`, DRC and LVS pass, and there is no
   shape above M7.
-- Static IR drop within 3% on both rails, with a 40 um bump array for each rail.
-- Post-route ECO stage (`make eco`), the pin ECO of release 1.1 (`make pin-eco`) and
-  the link-mask ECO of release 1.2 (`make link-mask-eco`), each with its own frozen
-  sign-off.
-- Hand-off views: an abstract LEF over the L with every link pin on the notch edge,
-  routed to an abutting stand-in receiver by two routers; a GDS with nothing in the
-  notch or above M7; Liberty models with the block's derates on every arc, netlist,
-  SPEF and SDC that give sign-off's slack in OpenSTA alone. doc/integration.rst
-  holds what the chip needs.
+- Power 96.5 mW at the workload against the goal of 130 mW, 81,496 placed cells
+  against 82,000, and 1,404 hold repair cells against 1,500.
+- Static IR drop within 3% on both rails, with release 1.2's bump map.
+- Hand-off views of the respin, with the notch test by two routers.
 
-Open (none of these is a sign-off item):
-- Placed instances are 6.6% above the 80,000 of the target. N = 4 is the smallest N
-  that the specification accepts.
+Open:
+- The views timing check: the `clk_core` timing models miss the 2 ps fit to the
+  flat netlist by up to 3.5 ps (runs/2026-12-21_release20.rst).
 - SRAM timing and power rest on typical-only views and the specification's estimated
-  macro powers. By the grid plan the drop stays within 3% with 20% more SRAM power
-  (19.2 mV on VDD, doc/power.rst), but sign-off has not been run at that power.
-- 8 of 44,282 compare points of the RTL check (the event counters) rest on random
+  macro powers.
+- 12 of 44,302 compare points of the RTL check (the event counters) rest on random
   cycles rather than a proof.
+- Synthesis gates 6 of the 21 register groups that the power plan found worth a gate;
+  the others have a synchronous clear or 4-bit enables, or the hold cost was too
+  high (doc/power.rst). The power target is met without them.
+
+## Release 2.0
+
+Commit 26a24f2, tagged `v2.0` where tags are kept. Verdict: SIGNOFF PASS, whole run and `--release`; `make signoff` 15 of 16 steps, with the views timing failed
+([runs/2026-12-21_release20.rst](runs/2026-12-21_release20.rst)).
+
+What changed, and why:
+- Power. In release 1.2 the SRAM clock pins took 75.6 of the 155.9 mW at the
+  workload, although the alignment SRAMs are enabled on 27% of the cycles and the
+  LUTs on 17%. Each SRAM now has a clock gate of its own in the RTL
+  (`rtl/sram_128x64.sv`, `rtl/sram_256x32.sv`), opened by its chip enable and, in
+  test, by `scan_en`. Synthesis adds 69 more gates on the register groups that the
+  power plan shows loading on few cycles (doc/power.rst, "Power recovery").
+- Hold cells. The scan chains are cut again after the clock tree, by clock leaf
+  and then by place, so that a chain hop seldom crosses leaves, and hold repair
+  runs with a 4 ps margin instead of 10 ps (doc/clocking.rst).
+- Spare cells. 13 clusters of 15 tied-off cells each (156 logic cells and 26 scan
+  flops in all) on a 35.1 um grid, named `spare_r*_c*`, so that a later change can
+  be made on the metal layers (doc/floorplan.rst, doc/integration.rst).
+- Same place on the chip. The outline, notch, ports, pin order, pins, bump map and
+  supply pins are release 1.2's: sign-off's frozen check against release 1.2's
+  DEF, and the abstract's pins and notch obstructions against release 1.2's LEF.
+  The function is release 1.2's, judged by its locked bench.
+
+Power at the workload against release 1.2, by class (`flow/power_plan.py
+--classes-only` on each sign-off power run; estimates, as above):
+
+| Class | Release 1.2 (mW) | Release 2.0 (mW) |
+|---|---|---|
+| SRAM clock pins | 75.56 | 18.94 |
+| SRAM access and leakage | 2.80 | 2.79 |
+| SRAM estimate added by sign-off | 56.00 | 56.00 |
+| Flip-flops | 13.21 | 10.82 |
+| Clock tree, clock gates included | 6.34 | 6.04 |
+| Combinational, hold cells and buffers | 1.88 | 1.76 |
+| Standard-cell leakage | 0.14 | 0.12 |
+| All | 155.93 | 96.48 |
+
+Known limitations:
+- The views timing check fails: the `clk_core` Liberty models differ from the flat
+  netlist by up to 3.5 ps (2 ps allowed), while they stay within the 5 ps promised
+  against sign-off. Where a few picoseconds matter, the chip should time the block
+  with its netlist and SPEF.
+- Hold at FF is +4.4 ps, down from +8.5 ps, since hold repair now keeps a 4 ps
+  margin.
+- With `scan_en` high every clock gate is open, so a scan test writes the SRAMs
+  at random and the LUTs must be loaded again after it (as in release 1.2).
+- The spare clusters keep clear of the SRAMs and their channels, so a change at an
+  unpacker takes spare cells from up to about 100 um away.
+- The limitations of release 1.2 below still hold, but for those of its ECO.
 
 ## Release 1.2
 
@@ -191,20 +243,25 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, and for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence |
+| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence, and for release 2.0 the bench with mutants and the flow through detailed routing |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
 | `make pin-eco` | release 1.1: the pin ECO on release 1.0's final database, with its GDS, views and picture, into `build/mpu_pin_eco/` |
-| `make lef-check`, `make lef-check-eco`, `make lef-check-lm`, `make lef-check-bad` | the LEF abstract of release 1.0, 1.1 or 1.2 against its layout and beside a stand-in receiver in the notch (for 1.1 abutting and routed by two routers), and faulty copies, which must fail (doc/integration.rst) |
+| `make lef-check`, `make lef-check-eco`, `make lef-check-lm`, `make lef-check-lp`, `make lef-check-bad` | the LEF abstract of release 1.0, 1.1, 1.2 or 2.0 against its layout and beside a stand-in receiver in the notch (for 1.1 abutting and routed by two routers), and faulty copies, which must fail (doc/integration.rst) |
 | `make reset-check`, `make reset-check-bad` | four states after reset on the RTL and the final netlist, and damaged netlists that must fail (outside CI) |
 | `make link-mask-source`, `make link-mask-synth` | release 1.2: the RTL, bench and model with the patches of `eco/link_mask` applied to a copy in `build/mpu_link_mask/source/`, and its synthesis, the ECO's reference netlist |
 | `make link-mask-eco` | release 1.2: the link-mask ECO on release 1.1's final database, with its GDS, views and picture, into `build/mpu_link_mask/` |
-| `make signoff` | release 1.2: releases 1.0 and 1.1 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, the link-mask ECO, and the full sign-off run of its layout with the project's own checks |
-| `make signoff-1.0`, `make signoff-1.1` | the sign-off runs of releases 1.0 and 1.1 with their own checks, as they were released |
+| `make lp`, `make lp-synth`, `lp-place`, `lp-cts`, `lp-route`, `lp-final` | release 2.0: the respin from `rtl/` through every stage to GDS, picture and views, into `build/mpu_lp/` (or up to one stage) |
+| `make signoff` | release 2.0: releases 1.0 to 1.2 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, the respin, its full sign-off run and the project's own checks |
+| `make gate-timing-lp`, `make gate-timing-case` | the clock gates' enables in both modes and `scan_en` at the shift clock, at SS and FF, and a late scan enable that must fail |
+| `make cell-count-lp`, `make cell-count-case` | placed cells, hold repair cells, spares and utilization of the respin against its goals, and faulty DEFs that must fail |
+| `make abstract-same-case` | release 1.0's abstract, which must fail the comparison with release 1.2's that `make lef-check-lp` makes |
+| `make power-plan`, `make power-plan-case` | the power plan's tables from release 1.2's sign-off power run and workload (doc/power.rst), and a cut power run that must stop it (outside CI) |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | the sign-off runs of releases 1.0, 1.1 and 1.2 with their own checks, as they were released |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
 | `make eco-case` | the ECO stage on a routed copy with setup, hold and slew faults put in (outside CI) |
-| `make views-timing`, `make views-timing-eco`, `make views-timing-lm`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models of release 1.0, 1.1 or 1.2 timed in OpenSTA against the whole sign-off run of that layout, and the bad inputs that this comparison must refuse (outside CI) |
+| `make views-timing`, `make views-timing-eco`, `make views-timing-lm`, `make views-timing-lp`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models of release 1.0, 1.1, 1.2 or 2.0 timed in OpenSTA against the whole sign-off run of that layout, and the bad inputs that this comparison must refuse (outside CI) |
 | `make bumps`, `make grid-plan` | the bump feed points for sign-off, and the static drop of one rail (`PLAN_NET`) from a sign-off power run, for sizing the grid |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; everything
