@@ -160,7 +160,9 @@ The ``clk_core`` latency is 10.6 ps longer at SS than in release 1.2 and the
 ``ahb_hclk`` latency 11.7 ps longer, so a chip tree built for release 1.2 must be
 balanced again. The ``clk_core`` root buffer now stands at (84.6, 56.2) um, 56 um
 above the clock pin and 27 um to its left, so with the same BUFx4 drive at the pin
-the edge at its input is slower than in release 1.2.
+the edge at its input is slower than in release 1.2. The ``clk_core`` pin now
+loads the chip's clock driver with 13.5 fF (3.55 fF in release 1.2), as the
+Liberty models state, and the chip's tree must be sized for that.
 
 Inside the block, the port registers lie within 18.3 ps of the mean at SS, 14.3 ps
 at TT and 12.1 ps at FF (sign-off allows 35.6 ps), any two registers joined by a

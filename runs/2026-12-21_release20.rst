@@ -292,12 +292,16 @@ netlist, by up to 3.52 ps:
 
 The ``ahb_hclk`` figures fit within 1 ps. The ``clk_core`` models err both ways
 by 2 to 3.5 ps, input setup and output hold high and output setup and input hold
-low, which is the pattern of a clock latency that the model holds once for the
-whole block where the flat netlist takes each register's own. The port registers
-spread further around the mean arrival than in release 1.2 (18.3 ps against
-11.3 ps), and release 1.2's models fit within 0.7 ps. We did not find a setting of
-the model writer that changes this, so the step stays failed and the chip team is
-told to time the block with the netlist and SPEF where 2 ps matter
+low, which is the pattern of a clock latency that the model takes about 3 ps away
+from the flat netlist's. The likely cause is the clock pin's wire. The tree
+builder put the ``clk_core`` root buffer at (84.6, 56.2) um, about 80 um of wire
+from the pin, where release 1.2 had it beside the pin. The model lumps that wire
+into a pin capacitance of 13.5 fF (3.55 fF in release 1.2), while the flat netlist
+drives the wire itself, and the edge at the root buffer is 56.4 ps at SS against
+19.4 ps. Release 1.2's models fit within 0.7 ps. The model writer has no setting
+for this, and the fix, a root buffer held beside the pin, changes the layout, so
+it waits for the next layout. The step stays failed, and the chip team is told to
+time the block with the netlist and SPEF where 2 ps matter
 (doc/integration.rst).
 
 Not run

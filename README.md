@@ -133,8 +133,10 @@ Power at the workload against release 1.2, by class (`flow/power_plan.py
 Known limitations:
 - The views timing check fails: the `clk_core` Liberty models differ from the flat
   netlist by up to 3.5 ps (2 ps allowed), while they stay within the 5 ps promised
-  against sign-off. Where a few picoseconds matter, the chip should time the block
-  with its netlist and SPEF.
+  against sign-off. The `clk_core` root buffer sits about 80 um of wire from the
+  pin, which the model lumps into 13.5 fF of pin capacitance (3.55 fF in release
+  1.2). Where a few picoseconds matter, the chip should time the block with its
+  netlist and SPEF.
 - Hold at FF is +4.4 ps, down from +8.5 ps, since hold repair now keeps a 4 ps
   margin.
 - With `scan_en` high every clock gate is open, so a scan test writes the SRAMs
