@@ -112,34 +112,65 @@ link-mask-eco: $(LM_BUILD)/6_final.odb $(LM_SYNTH)/1_synth.v
 	$(MAKE) --no-print-directory BUILD=$(LM_BUILD) -o $(LM_BUILD)/6_final.odb \
 		$(LM_BUILD)/6_final.gds $(LM_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(LM_BUILD)/%)
 
-# Release 2.0: the low-power respin of release 1.2, from its own RTL (rtl/,
-# design.json) through every stage of the flow into its own folder, with the
-# synthesis script and layout settings of the respin. Its bench is release
-# 1.2's, which make link-mask-source writes.
-LP_BUILD := build/$(DESIGN)_lp
-LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=design.json \
-	SYNTH_SCRIPT=tools/synth_lp.tcl SYNTH_SCRIPTS=tools/synth_lp.tcl FLOW_VARIANT=lp
+# Releases 2.0 and 2.1: the low-power respin of release 1.2, from its own RTL
+# (rtl/, design.json) through every stage of the flow into a folder of its own,
+# with the synthesis script of the respin and the layout settings of its
+# variant: lp for release 2.0 (flow/settings_lp.tcl), lp21 for release 2.1
+# (flow/settings_lp21.tcl on top). Their bench is release 1.2's, which make
+# link-mask-source writes. Each variant has the targets VARIANT-synth,
+# -place, -cts, -route, -final and VARIANT itself (layout, GDS, picture and
+# views).
+RESPINS := lp lp21
+respin_build = build/$(DESIGN)_$(1)
+respin_make = $(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) DESIGN_JSON=design.json \
+	SYNTH_SCRIPT=tools/synth_lp.tcl SYNTH_SCRIPTS=tools/synth_lp.tcl FLOW_VARIANT=$(1)
+LP_BUILD := $(call respin_build,lp)
+LP21_BUILD := $(call respin_build,lp21)
 
-$(LP_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
+define respin_targets
+$(call respin_build,$(1))/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
 
-.PHONY: lp-synth lp-place lp-cts lp-route lp-final lp
-lp-synth:
-	$(LP_MAKE) $(LP_BUILD)/1_synth.v
+.PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)
+$(1)-synth:
+	$$(call respin_make,$(1)) $(call respin_build,$(1))/1_synth.v
 
-lp-place:
-	$(LP_MAKE) $(LP_BUILD)/3_place.odb
+$(1)-place:
+	$$(call respin_make,$(1)) $(call respin_build,$(1))/3_place.odb
 
-lp-cts:
-	$(LP_MAKE) $(LP_BUILD)/4_cts.odb
+$(1)-cts:
+	$$(call respin_make,$(1)) $(call respin_build,$(1))/4_cts.odb
 
-lp-route:
-	$(LP_MAKE) $(LP_BUILD)/5_route.odb
+$(1)-route:
+	$$(call respin_make,$(1)) $(call respin_build,$(1))/5_route.odb
 
-lp-final:
-	$(LP_MAKE) $(LP_BUILD)/6_final.odb
+$(1)-final:
+	$$(call respin_make,$(1)) $(call respin_build,$(1))/6_final.odb
 
-lp: link-mask-source
-	$(LP_MAKE) $(LP_BUILD)/6_final.gds $(LP_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(LP_BUILD)/%)
+$(1): link-mask-source
+	$$(call respin_make,$(1)) $(call respin_build,$(1))/6_final.gds $(call respin_build,$(1))/6_final.png \
+		$$(VIEW_FILES:$$(BUILD)/%=$(call respin_build,$(1))/%)
+
+.PHONY: clock-report-$(1)
+clock-report-$(1): $(1)
+	$$(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) -o $(call respin_build,$(1))/6_final.odb clock-report
+endef
+$(foreach respin,$(RESPINS),$(eval $(call respin_targets,$(respin))))
+
+# Clock latency by kind of pin, and the load and edge at each clock pin, at
+# each corner in func, from the hand-off netlist and SPEF (flow/clock_latency.tcl).
+# For a respin: make clock-report-lp21, which builds the respin first and takes
+# its database as up to date.
+CLOCK_REPORT = $(BUILD)/clock_report
+
+$(CLOCK_REPORT)/%.txt: $(VIEW_FILES) flow/clock_latency.tcl constraints/$(DESIGN)_func.sdc
+	mkdir -p $(CLOCK_REPORT)
+	CORNER=$* MODE=func PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) taskset -c $(LAYOUT_CPUS) $(STA) -no_init \
+		-no_splash -threads 4 -exit flow/clock_latency.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+	grep -E '^(latency|port_slew|port_load)' $@.log > $@
+
+.PHONY: clock-report
+clock-report: $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/$(corner).txt)
+	@cat $^
 
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/3_place.odb

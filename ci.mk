@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/mpu.toml
 CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check \
-	link-mask-bench link-mask-layout flow-gate-lm equiv-lm lp-bench lp-route
+	link-mask-bench link-mask-layout flow-gate-lm equiv-lm lp-bench lp21-route
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
@@ -61,20 +61,24 @@ vt-check: $(BUILD)/6_final.odb
 	$(PYTHON) checks/vt_mix.py $(BUILD)/6_final.def
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
-# project's own checks, on the layout that ships now (release 2.0). Releases
-# 1.0, 1.1 and 1.2 are rebuilt byte for byte first, since the frozen check
-# compares with release 1.2, and their own sign-off runs stay as make
-# signoff-1.0, signoff-1.1 and signoff-1.2.
-SIGNOFF_STEPS := gds pin-eco link-mask-eco release-inputs lp lef-check-lp full-signoff-lp views-timing-lp \
-	gate-timing-lp floorplan-check-lp flow-gate-lp equiv-lp scan-check-lp reset-check-lp vt-check-lp cell-count-lp
+# project's own checks, on the layout that ships now (release 2.1). Releases
+# 1.0 to 2.0 are rebuilt byte for byte first, since the frozen check compares
+# with release 1.2 and release 2.1 keeps release 2.0's placement, and their own
+# sign-off runs stay as make signoff-1.0, signoff-1.1, signoff-1.2 and
+# signoff-2.0.
+SIGNOFF_STEPS := gds pin-eco link-mask-eco lp-final release-inputs place-same-lp21 lp21 lef-check-lp21 \
+	full-signoff-lp21 views-timing-lp21 gate-timing-lp21 floorplan-check-lp21 flow-gate-lp21 equiv-lp21 \
+	scan-check-lp21 reset-check-lp21 vt-check-lp21 cell-count-lp21
 SIGNOFF_STEPS_1.0 := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check \
 	reset-check vt-check
 SIGNOFF_STEPS_1.1 := pin-eco lef-check-eco full-signoff-eco views-timing-eco equiv-eco scan-check-eco \
 	reset-check-eco vt-check-eco
 SIGNOFF_STEPS_1.2 := gds pin-eco link-mask-eco release-inputs lef-check-lm full-signoff-lm views-timing-lm \
 	floorplan-check-lm flow-gate-lm equiv-lm scan-check-lm reset-check-lm vt-check-lm
+SIGNOFF_STEPS_2.0 := gds pin-eco link-mask-eco release-inputs lp lef-check-lp full-signoff-lp views-timing-lp \
+	gate-timing-lp floorplan-check-lp flow-gate-lp equiv-lp scan-check-lp reset-check-lp vt-check-lp cell-count-lp
 
-.PHONY: full-signoff signoff-1.0 signoff-1.1 signoff-1.2 release-inputs
+.PHONY: full-signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 release-inputs
 signoff:
 	checks/run_steps.sh $(SIGNOFF_STEPS)
 
@@ -87,11 +91,14 @@ signoff-1.1:
 signoff-1.2:
 	checks/run_steps.sh $(SIGNOFF_STEPS_1.2)
 
+signoff-2.0:
+	checks/run_steps.sh $(SIGNOFF_STEPS_2.0)
+
 full-signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
-# The final DEF and netlist of releases 1.0, 1.1 and 1.2 against their checksums
-release-inputs: pin-eco link-mask-eco
+# The final DEF and netlist of releases 1.0, 1.1, 1.2 and 2.0 against their checksums
+release-inputs: pin-eco link-mask-eco lp-final
 	sha256sum -c runs/release_inputs.sha256
 
 # Release 1.1: sign-off of the pin ECO's layout, and the project's checks on its
@@ -359,26 +366,21 @@ views-timing-cases: $(foreach run,$(TIMING_RUNS),$(VIEWS_TIMING)/views_$(run).tx
 	$(PYTHON) tests/cases/views_timing/run_cases.py --report $(SIGNOFF_RESULTS)/report.json \
 		--timing $(SIGNOFF_RESULTS)/timing --views $(VIEWS) --results $(VIEWS_TIMING) --cases $(VIEWS_CASES)
 
-# Release 2.0: the respin's sign-off and the project's checks on its netlist,
-# layout and views. Its bench is release 1.2's, and its RTL is rtl/.
-LP_CONFIG := signoff/mpu_lp.toml
-LP_SIGNOFF_RESULTS := build/signoff/$(DESIGN)_lp
+# Releases 2.0 and 2.1: each respin's sign-off and the project's checks on its
+# netlist, layout and views, as STEP-lp and STEP-lp21. Their bench is release
+# 1.2's, and their RTL is rtl/. Each has its own sign-off configuration,
+# signoff/mpu_VARIANT.toml, with the same frozen table and goals.
+respin_config = signoff/$(DESIGN)_$(1).toml
+respin_results = build/signoff/$(DESIGN)_$(1)
 LP_DESIGN = DESIGN_JSON=design.json
 
-.PHONY: lp-bench lef-check-lp full-signoff-lp views-timing-lp gate-timing-lp floorplan-check-lp flow-gate-lp equiv-lp \
-	scan-check-lp reset-check-lp vt-check-lp cell-count-lp
+# The bench and mutants of the respin that ships
 lp-bench: $(LM_SOURCE)/design.json $(PLATFORM)/files.tcl
-	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN)_lp_bench
+	$(SIGNOFF) run $(call respin_config,lp21) --only lock,design,bench,mutants --out build/signoff/$(DESIGN)_lp_bench
 
-# The respin's abstract must keep release 1.2's pins and notch obstructions
-lef-check-lp: lp link-mask-eco
-	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/6_final.odb \
-		RECEIVER=$(LP_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
-	$(PYTHON) checks/abstract_same.py --abstract $(LP_BUILD)/views/$(DESIGN).lef \
-		--reference $(LM_BUILD)/views/$(DESIGN).lef
-
-# Release 1.0's abstract, whose link pins stop short of the notch, must fail that
-.PHONY: abstract-same-case
+# Release 1.0's abstract, whose link pins stop short of the notch, must fail
+# the comparison with release 1.2's that lef-check-VARIANT makes
+.PHONY: lp-bench abstract-same-case
 abstract-same-case: gds views link-mask-eco
 	@if $(PYTHON) checks/abstract_same.py --abstract $(BUILD)/views/$(DESIGN).lef \
 			--reference $(LM_BUILD)/views/$(DESIGN).lef > $(BUILD)/abstract_same_case.log; then \
@@ -388,36 +390,59 @@ abstract-same-case: gds views link-mask-eco
 		|| { echo "abstract-same-case: it fails, but not on a link pin"; tail -3 $(BUILD)/abstract_same_case.log; exit 1; }
 	@tail -1 $(BUILD)/abstract_same_case.log
 
-full-signoff-lp: lp
-	$(SIGNOFF) run $(LP_CONFIG) $(LP_SIGNOFF_FLAGS)
+define respin_checks
+.PHONY: lef-check-$(1) full-signoff-$(1) views-timing-$(1) gate-timing-$(1) floorplan-check-$(1) flow-gate-$(1) \
+	equiv-$(1) scan-check-$(1) reset-check-$(1) vt-check-$(1) cell-count-$(1)
 
-views-timing-lp: lp
-	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) SIGNOFF_RESULTS=$(LP_SIGNOFF_RESULTS) \
-		-o $(LP_BUILD)/6_final.odb views-timing
+# The respin's abstract must keep release 1.2's pins and notch obstructions
+lef-check-$(1): $(1) link-mask-eco
+	$$(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) -o $(call respin_build,$(1))/6_final.odb \
+		RECEIVER=$(call respin_build,$(1))/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
+	$$(PYTHON) checks/abstract_same.py --abstract $(call respin_build,$(1))/views/$$(DESIGN).lef \
+		--reference $$(LM_BUILD)/views/$$(DESIGN).lef
 
-gate-timing-lp: lp
-	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/6_final.odb gate-timing
+full-signoff-$(1): $(1)
+	$$(SIGNOFF) run $(call respin_config,$(1)) $$(LP_SIGNOFF_FLAGS)
 
-floorplan-check-lp: lp
-	$(PYTHON) checks/floorplan_check.py --def $(LP_BUILD)/3_place.def --netlist $(LP_BUILD)/1_synth.v \
-		--platform $(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
+views-timing-$(1): $(1)
+	$$(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) SIGNOFF_RESULTS=$(call respin_results,$(1)) \
+		-o $(call respin_build,$(1))/6_final.odb views-timing
 
-flow-gate-lp: lp
-	$(PYTHON) checks/flow_gate.py --build $(LP_BUILD)
+gate-timing-$(1): $(1)
+	$$(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) -o $(call respin_build,$(1))/6_final.odb gate-timing
 
-equiv-lp: lp
-	$(LP_DESIGN) tools/equiv.sh $(LP_BUILD)/6_final.v $(LP_BUILD)/1_synth_stages
+floorplan-check-$(1): $(1)
+	$$(PYTHON) checks/floorplan_check.py --def $(call respin_build,$(1))/3_place.def \
+		--netlist $(call respin_build,$(1))/1_synth.v \
+		--platform $$(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
 
-scan-check-lp: lp
-	tools/scan_shift.sh $(LP_BUILD)/6_final.v
+flow-gate-$(1): $(1)
+	$$(PYTHON) checks/flow_gate.py --build $(call respin_build,$(1))
 
-reset-check-lp: lp
-	$(LP_DESIGN) tools/xsim.sh
-	$(LP_DESIGN) tools/xsim.sh $(LP_BUILD)/6_final.v
+equiv-$(1): $(1)
+	$$(LP_DESIGN) tools/equiv.sh $(call respin_build,$(1))/6_final.v $(call respin_build,$(1))/1_synth_stages
 
-vt-check-lp: lp
-	$(PYTHON) checks/vt_mix.py $(LP_BUILD)/6_final.def
+scan-check-$(1): $(1)
+	tools/scan_shift.sh $(call respin_build,$(1))/6_final.v
 
-cell-count-lp: lp
-	$(PYTHON) checks/cell_count.py --def $(LP_BUILD)/6_final.def --netlist $(LP_BUILD)/6_final.v \
-		--platform $(PLATFORM) --max-cells 82000 --max-hold 1500
+reset-check-$(1): $(1)
+	$$(LP_DESIGN) tools/xsim.sh
+	$$(LP_DESIGN) tools/xsim.sh $(call respin_build,$(1))/6_final.v
+
+vt-check-$(1): $(1)
+	$$(PYTHON) checks/vt_mix.py $(call respin_build,$(1))/6_final.def
+
+cell-count-$(1): $(1)
+	$$(PYTHON) checks/cell_count.py --def $(call respin_build,$(1))/6_final.def \
+		--netlist $(call respin_build,$(1))/6_final.v \
+		--platform $$(PLATFORM) --max-cells 82000 --max-hold 1500
+endef
+$(foreach respin,$(RESPINS),$(eval $(call respin_checks,$(respin))))
+
+# Release 2.1 keeps release 2.0's synthesis, floorplan and placement: the
+# placed DEF before the clock tree must be the same file, byte for byte
+.PHONY: place-same-lp21
+place-same-lp21:
+	$(MAKE) --no-print-directory lp-place lp21-place
+	cmp $(LP_BUILD)/3_place.def $(LP21_BUILD)/3_place.def
+	sha256sum $(LP_BUILD)/3_place.def $(LP21_BUILD)/3_place.def

@@ -1,4 +1,5 @@
-# Clock latency of the hand-off netlist, one corner (CORNER) and mode (MODE) a session
+# Clock latency of the hand-off netlist, and the load on each clock pin, one
+# corner (CORNER) and mode (MODE) a session
 
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
@@ -98,4 +99,27 @@ summary clk_core gates $gates
 foreach port {clk_core ahb_hclk} {
     set pin [get_pins -of_objects [get_nets $port] -filter "direction == input"]
     puts [format "port_slew\t%s\t%s\t%s\t%.1f" $mode $corner $port [get_property $pin slew_max_rise]]
+}
+
+# Load on each clock pin: the cell that the pin drives, and the capacitance of
+# its pins and wire in fF (the larger of rise and fall where they differ)
+proc net_capacitance {net kind} {
+    sta::redirect_string_begin
+    report_net -digits 4 $net
+    set text [sta::redirect_string_end]
+    if {![regexp "$kind capacitance:\\s*(\[0-9.\]+)(-(\[0-9.\]+))?" $text -> low range high]} {
+        error "clock_latency: no $kind capacitance of $net in: $text"
+    }
+    return [expr {$range eq "" ? $low : $high}]
+}
+puts "port_load\tmode\tcorner\tport\tpins\tload_pin\tload_cell\ttotal_ff\twire_ff"
+foreach port {clk_core ahb_hclk} {
+    set pins [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+    if {[llength $pins] != 1} {
+        error "clock_latency: the $port pin drives [llength $pins] pins"
+    }
+    set pin [lindex $pins 0]
+    puts [format "port_load\t%s\t%s\t%s\t%d\t%s\t%s\t%.2f\t%.2f" $mode $corner $port [llength $pins] \
+        [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] \
+        [net_capacitance $port Total] [net_capacitance $port Wire]]
 }

@@ -191,6 +191,54 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# Clock roots beside the clock pins
+# The tree builder puts its root buffer where the top of the tree lies, and
+# buffers the wire from the pin only where that is long: release 2.0's
+# clk_core pin drove 80 um of wire to its root. Where a clock's root lies
+# farther than clock_root_reach um of wire from its pin, a buffer of the root
+# cell goes in beside the pin and drives the builder's root, so that the pin
+# drives a few microns into one buffer. Each clock's pin is found from its
+# source in the constraints.
+if {$clock_root_reach > 0} {
+    set root_master [$db findMaster $clock_root_cell]
+    set core [$block getCoreArea]
+    foreach port [clock_ports] {
+        lassign [clock_root $block $port] root reach
+        if {$reach <= $clock_root_reach} {
+            puts [format "cts: %s root %s stays, %.1f um of wire from the pin" $port [$root getName] $reach]
+            continue
+        }
+        set bterm [$block findBTerm $port]
+        set buffer [odb::dbInst_create $block $root_master ${port}_root_buffer]
+        set net [odb::dbNet_create $block ${port}_root]
+        if {$buffer eq "NULL" || $net eq "NULL"} {
+            error "cts: ${port}_root_buffer or ${port}_root is taken"
+        }
+        $net setSigType CLOCK
+        set rule [[[output_iterm $root] getNet] getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            $net setNonDefaultRule $rule
+        }
+        set root_input [input_iterm $root]
+        $root_input disconnect
+        $root_input connect $net
+        [input_iterm $buffer] connect [$bterm getNet]
+        [output_iterm $buffer] connect $net
+        # At the pin, drawn into the core; legalizing takes it to the nearest free sites
+        set pin [$bterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set width [$root_master getWidth]
+        set height [$root_master getHeight]
+        set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s root %s lay %.1f um of wire from the pin; %s put beside the pin to drive it" \
+            $port [$root getName] $reach [$buffer getName]]
+    }
+}
+
 # Buffers between a net and a clock port, or -1 where anything else lies between
 proc clock_depth {net port} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -280,6 +328,9 @@ foreach sram $srams {
 }
 detailed_placement
 
+# Each clock root where it was put, once legalized
+check_clock_roots $block cts
+
 # Scan chains by clock leaf
 # The chains from placement cross leaves on most hops, and each such hop
 # takes hold cells for the skew between the leaves. They are cut again here,
@@ -315,6 +366,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
+check_clock_roots $block cts
 
 # Reports
 estimate_parasitics -placement

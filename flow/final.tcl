@@ -14,6 +14,7 @@ set_extraction_rules_file $rcx_rules
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+check_clock_roots [ord::get_db_block] final
 
 # Rows with room left
 # The kit's rule deck wants every row filled end to end, so the cells of each

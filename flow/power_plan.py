@@ -247,7 +247,7 @@ def read_hold(path):
 def unit_of(name):
     if re.fullmatch(r"hold\d+", name):
         return "hold cells"
-    if name.startswith("clkbuf_") or name.endswith("_clock_buffer"):
+    if name.startswith("clkbuf_") or name.endswith(("_clock_buffer", "_root_buffer")):
         return "clock tree"
     if name.startswith("scan_en_"):
         return "scan_en tree"
@@ -277,6 +277,89 @@ def is_flop(cell):
 
 def is_fill(cell):
     return bool(re.match(r"(FILLER|TAPCELL|DECAP)", cell))
+
+
+def is_hold(name):
+    return bool(re.fullmatch(r"hold\d+", name))
+
+
+def hold_backward(cells, driver, net):
+    """The driver ahead of a net's chain of hold cells, and that chain."""
+    chain = []
+    source = driver.get(net)
+    while source and is_hold(source[0]):
+        chain.append(source[0])
+        source = driver.get(cells[source[0]][1]["A"][0])
+    return source, chain
+
+
+def register_clock_net(cells, name):
+    return cells[name][1].get("CLK", [None])[0]
+
+
+def classify_holds(cells, driver, loads, srams):
+    """Each hold cell (named holdN) by the class of path that its chain serves,
+    and each chain's head with its source and end pins."""
+    def forward(net, seen):
+        ends = []
+        for name, pin in loads.get(net, []):
+            if is_hold(name):
+                if name in seen:
+                    continue
+                seen.add(name)
+                ends.extend(forward(cells[name][1]["Y"][0], seen))
+            else:
+                ends.append((name, pin))
+        return ends
+
+    def backward(net):
+        return hold_backward(cells, driver, net)
+
+    def clock_net(name):
+        return register_clock_net(cells, name)
+
+    hold_names = [name for name in cells if is_hold(name)]
+    chains = {}
+    classes_of = {}
+    for name in hold_names:
+        source, before = backward(cells[name][1]["A"][0])
+        head = before[-1] if before else name
+        ends = forward(cells[head][1]["Y"][0], {head})
+        kinds = []
+        for end, pin in ends:
+            end_cell = cells[end][0]
+            if is_flop(end_cell) and pin == "SI":
+                if source and is_flop(cells[source[0]][0]) and source[1] in ("Q", "QN"):
+                    same = clock_net(source[0]) == clock_net(end)
+                    kinds.append("scan Q to SI, same leaf" if same else "scan Q to SI, across leaves")
+                else:
+                    kinds.append("scan SI, other driver")
+            elif is_flop(end_cell) and pin == "D":
+                kinds.append("functional D")
+            elif end_cell in srams:
+                kinds.append("SRAM inputs")
+            else:
+                kinds.append("other")
+        order = ["scan Q to SI, same leaf", "scan Q to SI, across leaves", "scan SI, other driver",
+                 "functional D", "SRAM inputs", "other"]
+        kind = min(kinds, key=order.index) if kinds else "other"
+        classes_of[name] = kind
+        chains[head] = (source, ends)
+    return hold_names, classes_of, chains
+
+
+def hold_class_table(cells, hold_names, classes_of):
+    counts = defaultdict(lambda: defaultdict(int))
+    for name, kind in classes_of.items():
+        counts[kind][cells[name][0]] += 1
+    rows = []
+    for kind in ["scan Q to SI, same leaf", "scan Q to SI, across leaves", "scan SI, other driver",
+                 "functional D", "SRAM inputs", "other"]:
+        number = sum(counts[kind].values())
+        detail = ", ".join(f"{cell.split('_')[0]} {count}" for cell, count in sorted(counts[kind].items()))
+        rows.append([kind, str(number), detail or "-"])
+    rows.append(["all", str(len(hold_names)), ""])
+    table(f"Hold cells by path class (instances named hold<N>)", ["Path class", "Hold cells", "Cells"], rows)
 
 
 # Tables
@@ -373,7 +456,8 @@ def main():
     parser.add_argument("--minimum-width", type=int, default=8, help="narrowest group worth a clock gate")
     parser.add_argument("--maximum-duty", type=float, default=0.5, help="highest duty in the traffic window worth a clock gate")
     parser.add_argument("--classes-only", action="store_true",
-                        help="only the power by unit and class, of any sign-off power run")
+                        help="only the power by unit and class, of any sign-off power run, and with "
+                        "--netlist the hold cells of that netlist by path class")
     arguments = parser.parse_args()
     if not arguments.classes_only:
         missing = [option for option in ("registers", "duty", "duty_traffic", "netlist", "hold_fast", "hold_slow")
@@ -390,6 +474,10 @@ def main():
     cell_leakage = read_cell_leakage(arguments.libraries)
     if arguments.classes_only:
         print_classes(instances, activity, figures, estimates, srams)
+        if arguments.netlist:
+            cells, driver, loads = read_netlist(arguments.netlist)
+            hold_names, classes_of, _chains = classify_holds(cells, driver, loads, srams)
+            hold_class_table(cells, hold_names, classes_of)
         return 0
     registers = read_registers(arguments.registers)
     cycles, sram_cycles, duty_groups = read_duty(arguments.duty)
@@ -529,59 +617,13 @@ def main():
           f"({sinks} sinks).\n")
 
     # Hold cells by path class
-    def is_hold(name):
-        return bool(re.fullmatch(r"hold\d+", name))
-
-    def forward(net, seen):
-        ends = []
-        for name, pin in loads.get(net, []):
-            if is_hold(name):
-                if name in seen:
-                    continue
-                seen.add(name)
-                ends.extend(forward(cells[name][1]["Y"][0], seen))
-            else:
-                ends.append((name, pin))
-        return ends
+    hold_names, classes_of, chains = classify_holds(cells, driver, loads, srams)
 
     def backward(net):
-        chain = []
-        source = driver.get(net)
-        while source and is_hold(source[0]):
-            chain.append(source[0])
-            source = driver.get(cells[source[0]][1]["A"][0])
-        return source, chain
+        return hold_backward(cells, driver, net)
 
     def clock_net(name):
-        return cells[name][1].get("CLK", [None])[0]
-
-    hold_names = [name for name in cells if is_hold(name)]
-    chains = {}
-    classes_of = {}
-    for name in hold_names:
-        source, before = backward(cells[name][1]["A"][0])
-        head = before[-1] if before else name
-        ends = forward(cells[head][1]["Y"][0], {head})
-        kinds = []
-        for end, pin in ends:
-            end_cell = cells[end][0]
-            if is_flop(end_cell) and pin == "SI":
-                if source and is_flop(cells[source[0]][0]) and source[1] in ("Q", "QN"):
-                    same = clock_net(source[0]) == clock_net(end)
-                    kinds.append("scan Q to SI, same leaf" if same else "scan Q to SI, across leaves")
-                else:
-                    kinds.append("scan SI, other driver")
-            elif is_flop(end_cell) and pin == "D":
-                kinds.append("functional D")
-            elif end_cell in srams:
-                kinds.append("SRAM inputs")
-            else:
-                kinds.append("other")
-        order = ["scan Q to SI, same leaf", "scan Q to SI, across leaves", "scan SI, other driver",
-                 "functional D", "SRAM inputs", "other"]
-        kind = min(kinds, key=order.index) if kinds else "other"
-        classes_of[name] = kind
-        chains[head] = (source, ends)
+        return register_clock_net(cells, name)
 
     def intrinsic(table_pins, end, pin, head):
         slack, arrival = table_pins.get(f"{end}/{pin}", (None, None))
@@ -599,17 +641,7 @@ def main():
         for end, pin in ends:
             endpoint_head[(end, pin)] = head
 
-    counts = defaultdict(lambda: defaultdict(int))
-    for name, kind in classes_of.items():
-        counts[kind][cells[name][0]] += 1
-    rows = []
-    for kind in ["scan Q to SI, same leaf", "scan Q to SI, across leaves", "scan SI, other driver",
-                 "functional D", "SRAM inputs", "other"]:
-        number = sum(counts[kind].values())
-        detail = ", ".join(f"{cell.split('_')[0]} {count}" for cell, count in sorted(counts[kind].items()))
-        rows.append([kind, str(number), detail or "-"])
-    rows.append(["all", str(len(hold_names)), ""])
-    table(f"Hold cells by path class (instances named hold<N>)", ["Path class", "Hold cells", "Cells"], rows)
+    hold_class_table(cells, hold_names, classes_of)
 
     # Q to SI hops
     hops = {"same leaf": [], "across leaves": []}

@@ -98,8 +98,18 @@ set clock_gate_test_pins 0
 set sram_clock_gates 0
 set scan_order_by_leaf 0
 set spare_clusters 0
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "lp"} {
+
+# Release 2.1
+# The bug-fix release of the respin takes flow/settings_lp21.tcl on top of
+# release 2.0's settings. Earlier releases leave each clock's root where the
+# tree builder puts it.
+set clock_root_reach 0
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+if {$flow_variant in {lp lp21}} {
     source flow/settings_lp.tcl
+}
+if {$flow_variant eq "lp21"} {
+    source flow/settings_lp21.tcl
 }
 
 # Libraries at the slow corner, or at each corner named
@@ -128,6 +138,58 @@ proc read_libraries {{corners slow}} {
         }
         foreach macro {fakeram7_128x64 fakeram7_256x32} {
             read_liberty {*}$options $kit_dir/lib/NLDM/$macro.lib
+        }
+    }
+}
+
+# Clock roots
+# Each clock's port, found from its source in the constraints
+proc clock_ports {} {
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_ports -quiet [get_full_name $source]] ne ""} {
+                lappend ports [get_full_name $source]
+            }
+        }
+    }
+    return $ports
+}
+
+# The one buffer on a clock port's net, and its wire from the pin in microns
+proc clock_root {block port} {
+    set bterm [$block findBTerm $port]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![regexp {^BUFx} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "the $port pin drives [llength $loads] pins, not one root buffer"
+    }
+    set load [lindex $loads 0]
+    set box [$bterm getBBox]
+    lassign [$load getAvgXY] found x y
+    set reach [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    return [list [$load getInst] [expr {double($reach) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Where clock_root_reach is set, every clock pin must drive its root within it
+proc check_clock_roots {block stage} {
+    global clock_root_reach
+    if {$clock_root_reach <= 0} {
+        return
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach port [clock_ports] {
+        lassign [clock_root $block $port] root reach
+        set box [$root getBBox]
+        puts [format "%s: %s pin drives %s (%s) at (%.2f, %.2f) um, %.1f um of wire from the pin" $stage $port \
+            [$root getName] [[$root getMaster] getName] [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] $reach]
+        if {$reach > $clock_root_reach} {
+            error "$stage: the $port root lies [format %.1f $reach] um of wire from its pin, over $clock_root_reach"
         }
     }
 }
