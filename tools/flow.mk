@@ -13,7 +13,7 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
 
-# Release 1.0's sources and synthesis by default. Release 2.0 names its own
+# Release 1.0's sources and synthesis by default. Releases 2.0 and 2.1 name their own
 # design, synthesis script and flow variant (Makefile).
 DESIGN_JSON ?= releases/1.0/design.json
 SYNTH_SCRIPT ?= tools/synth_patched.tcl
@@ -23,7 +23,7 @@ export DESIGN_JSON
 
 LOGS = $(BUILD)/logs
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-FLOW_SETTINGS = flow/settings.tcl flow/settings_lp.tcl flow/floorplan.cfg
+FLOW_SETTINGS = flow/settings.tcl flow/settings_lp.tcl flow/settings_lp21.tcl flow/floorplan.cfg
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Stages redo when the content of an input changes, not its date. Each stage
@@ -196,10 +196,10 @@ lef-notch: $(ABSTRACT) $(RECEIVER) checks/abstract_notch.tcl checks/notch_route.
 	grep -qs '^PASS' $(LEF_CHECK)/$(router)/wiring.log || status=1; ) \
 	exit $$status
 
-# The README's picture is a small copy of the final one of release 2.0
+# The README's picture is a small copy of the final one of release 2.1
 IMAGE ?= magick
-doc/layout.png: lp
-	$(IMAGE) $(LP_BUILD)/6_final.png -resize 900x -colors 96 -strip $@
+doc/layout.png: lp21
+	$(IMAGE) $(LP21_BUILD)/6_final.png -resize 900x -colors 96 -strip $@
 
 # Pictures come from the open viewer, since the layout tool draws none
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
