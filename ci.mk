@@ -446,3 +446,16 @@ place-same-lp21:
 	$(MAKE) --no-print-directory lp-place lp21-place
 	cmp $(LP_BUILD)/3_place.def $(LP21_BUILD)/3_place.def
 	sha256sum $(LP_BUILD)/3_place.def $(LP21_BUILD)/3_place.def
+
+# Release 2.0's final database, whose clk_core pin drives 83 um of wire to its
+# root, must fail release 2.1's clock root check
+.PHONY: clock-root-case
+clock-root-case: lp-final
+	@if PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(LP_BUILD) FLOW_VARIANT=lp21 taskset -c $(LAYOUT_CPUS) \
+			$(LAYOUT) -threads $(LAYOUT_THREADS) -exit -log $(LP_BUILD)/logs/clock_root_case.log \
+			tests/cases/clock_root/release20.tcl > /dev/null 2>&1; then \
+		echo "clock-root-case: release 2.0's clock roots pass"; exit 1; \
+	fi
+	@grep -q 'the clk_core root lies 83.4 um of wire from its pin' $(LP_BUILD)/logs/clock_root_case.log \
+		|| { echo "clock-root-case: it fails, but not on the clk_core root"; tail -3 $(LP_BUILD)/logs/clock_root_case.log; exit 1; }
+	@grep -E '^case:|root lies' $(LP_BUILD)/logs/clock_root_case.log

@@ -333,6 +333,7 @@ UNITS = [
     ("registers_bridge_slave_resets", re.compile(r"^(registers|bridge|slave|core_reset_sync|core_reset_flag)\.")),
     ("clock_trees", re.compile(r"^clkbuf_|_u_macro_clock_buffer$|^(clk_core|ahb_hclk)_root_buffer$")),
     ("top_level_buffers", re.compile(r"^(rebuffer|hold|input|output|load_slew|remap|scan_en_tree_|scan_en_port_buffer|split|wire)\d*|^_\d+_$")),
+    ("spare_cells", re.compile(r"^spare_r\d+_c\d+_")),
     ("physical_only", re.compile(r"^(FILLER_|TAP_|PHY_)")),
 ]
 
