@@ -15,7 +15,7 @@ Tree counts come from the clock-tree stage of that build and from its final DEF,
 timing figures from the whole sign-off run unless a table says otherwise. That text
 describes the clocking of releases 1.0 to 1.2, and the section `Release 2.0`_ at the
 end gives what the low-power respin changes, with the figures of its own release
-run.
+run. Release 2.1, last, only adds a buffer beside each clock pin (`Release 2.1`_).
 
 .. list-table::
    :header-rows: 1
@@ -521,3 +521,100 @@ Sign-off figures
 Release 1.2's figures are those of its release run (``runs/2026-12-21_release12.rst``
 and ``doc/integration.rst``). Every figure on a path to or from an SRAM rests on the
 typical-only SRAM views and is an estimate.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with each clock's root buffer beside its clock pin.
+Everything in the section above holds, except where this one gives a new figure.
+The figures come from the release run of release 2.1
+(``runs/2026-12-21_release21.rst``).
+
+The tree builder puts its root where the top of the tree lies, and it buffers the
+pin's wire only where that wire is long. In release 2.0 the ``clk_core`` top came
+out 83 um of wire from the pin, so the pin drove that wire itself. The chip's
+driver then saw 13.5 fF, and the block's own latency depended on that driver. The
+Liberty models lump such a wire into the pin capacitance, and they missed their
+fit to the flat netlist by up to 3.5 ps.
+
+The clock tree stage now finds each clock's port from its source in the
+constraints. Where the root lies farther than ``clock_root_reach`` (10 um of wire,
+``flow/settings_lp21.tcl``) from the pin, a BUFx24 is put beside the pin to drive
+the builder's root, and its net takes the root net's non-default rule. The tree
+stage and the final stage both stop if a clock pin drives anything but one buffer
+within that reach. Releases 1.0 to 2.0 keep the reach at 0.
+
+.. list-table:: Clock roots of release 2.1
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Pin drives
+     - Wire
+     - Pin load, SS to FF
+   * - ``clk_core``
+     - (111.80, 0.10) um
+     - ``clk_core_root_buffer``, BUFx24 at (110.97, 1.08) um
+     - 1.9 um
+     - 2.46 to 2.92 fF
+   * - ``ahb_hclk``
+     - (108.78, 0.10) um
+     - ``ahb_hclk_root_buffer``, BUFx24 at (108.32, 1.08) um
+     - 1.5 um
+     - 2.43 to 2.89 fF
+
+Each new buffer drives the builder's root over the old wire, 83 um for
+``clk_core`` to ``clkbuf_0_clk_core`` and 31 um for ``ahb_hclk`` to
+``clkbuf_0_ahb_hclk``. The trees below are release 2.0's. The pin loads come
+from ``flow/clock_latency.tcl`` on the hand-off netlist and SPEF, and are below
+release 1.2's 3.55 fF.
+
+.. list-table:: Release 2.1 against release 2.0, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Limit
+   * - Mean latency, ``clk_core``, SS, TT and FF (ps)
+     - 272.6, 203.2, 163.9
+     - 280.7, 212.5, 174.1
+     -
+   * - Mean latency, ``ahb_hclk``, SS, TT and FF (ps)
+     - 81.6, 61.4, 49.6
+     - 98.9, 75.5, 62.1
+     -
+   * - Edge at the first buffer, ``clk_core``, SS (ps)
+     - 56.4
+     - 16.0
+     -
+   * - Port register skew from the mean, ``clk_core``, SS, TT and FF (ps)
+     - 18.3, 14.3, 12.1
+     - 23.3, 18.6, 16.3
+     - 35.6
+   * - Largest skew between two registers joined by a path (ps)
+     - 36.8
+     - 40.4
+     -
+   * - Clock slew at register pins, TT (ps)
+     - 28.4
+     - 28.2
+     - 60
+   * - Setup slack, ``func``, SS (ps)
+     - +36.5
+     - +57.8
+     - 0
+   * - Hold slack, FF and SS (ps)
+     - +4.4, +22.0
+     - +5.6, +23.4
+     - 0
+   * - Hold repair cells
+     - 1,404
+     - 1,498
+     - 1,500
+
+The new buffer adds 8 to 10 ps to the ``clk_core`` latency and 12 to 17 ps to the
+``ahb_hclk`` latency, whose tree had no trunk before. The hold margin stays at
+4 ps. Hold repair put in 94 more cells than in release 2.0, mostly on the data
+inputs of the link unpackers and alignment buffers, with the same placement and
+the same trees below the root.

@@ -654,3 +654,97 @@ then take about 5.4 mW at 100 MHz, against 75.6 mW at the workload).
      - Not taken. It is an RTL change that the plan did not ask for, and power is
        well below its target without it. It stays listed as the next saving.
      - none
+
+Review of the clock roots
+-------------------------
+
+Release 2.1 puts a BUFx24 beside each clock pin whose tree root lies more than
+10 um of wire away, after the trees are built, and changes nothing else. A
+reviewer who had only the requirements, a description of the change with its
+trial figures and the clock tree stage read the script and the constraints, and
+ran no tool. Checked and found sound in the same review: the ports found from the
+clocks' sources, which skips generated and virtual clocks, the single load before
+the insertion, the new net's clock type and non-default rule, the two buffers'
+places, the crossings (timed by ``set_max_delay -ignore_clock_latency`` with hold
+set aside, so the new latencies do not touch them), the SRAMs still clocked three
+levels above their leaf, and scan shift, where no chain crosses the two domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 27 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by, result
+   * - R8-1
+     - high
+     - The trial figures showed the pin loads, but not the 20 model figures that
+       had failed, so the fix was not yet shown to work.
+     - ``make views-timing-lp21`` is a step of ``make signoff``.
+     - Release run: PASS, every model figure within 0.57 ps of the flat netlist
+       (``runs/2026-12-21_release21.rst``).
+   * - R8-2
+     - high
+     - A bug-fix release moves the clock latencies at the chip's boundary by more
+       than the 3.5 ps that it fixes: ``clk_core`` by 8.1 ps and ``ahb_hclk`` by
+       17.3 ps at SS. A chip tree balanced to release 2.0 loses that much hold on
+       the link inputs.
+     - Taken as the price of the fix, since the chip takes new views anyway. The
+       integration notes give the new latencies, pin loads and edges at every
+       corner, with the change from release 2.0, and say that the chip must
+       balance again.
+     - ``doc/integration.rst``, section "Release 2.1".
+   * - R8-3
+     - medium
+     - The check after legalizing called the root lookup in every release, so a
+       release whose clock pin drove two cells would have stopped, where it used
+       to build.
+     - The check runs only where ``clock_root_reach`` is set.
+     - Releases 1.0 to 2.0 rebuilt byte for byte in the release run
+       (``runs/release_inputs.sha256``).
+   * - R8-4
+     - medium
+     - The reach was checked once, before the last legalization, repair, routing
+       and the ECO stage, any of which could move the new buffer.
+     - The tree stage checks it again at its end, and the final stage on the final
+       database. Neither stage found it moved.
+     - ``4_cts.log`` and ``6_final.log`` of the release run: 1.9 and 1.5 um.
+   * - R8-5
+     - medium
+     - ``ahb_hclk`` gets a buffer although its models fitted, and pays 17.3 ps of
+       latency at SS for it.
+     - Kept. Its pin drove 31 um of wire and 6.1 fF, so its latency also
+       depended on the chip's driver. One rule for both clocks is what the
+       integrator expects.
+     - ``ahb_hclk`` models within 0.46 ps of the flat netlist in the release run.
+   * - R8-6
+     - medium
+     - Hold repair cells rose from 1,404 to 1,498 against a goal of 1,500, which a
+       common delay alone does not explain.
+     - Not changed. Hold cells by path class show the rise on the data inputs of
+       the link unpackers and alignment buffers, with the same placement and
+       trees, so it is the spread of the repair itself. The margin stays 4 ps.
+     - ``flow/power_plan.py --classes-only --netlist`` in the run record; the goal
+       is met by 2 cells.
+   * - R8-7
+     - low
+     - The trial quoted a mean over register and SRAM clock pins, while the port
+       budgets count from one reference register near the register mean.
+     - The records quote sign-off's register means, which the reference
+       registers match within 0.6 ps.
+     - ``make views-timing-lp21``, reference registers against sign-off's mean.
+   * - R8-8
+     - low
+     - A clock pin on an edge of the notch would be drawn into the notch, which has
+       no rows, and the names of bus ports are not cleaned.
+     - Not changed: both clock pins sit on the bottom edge and are plain names. A
+       buffer that lands far from its pin stops the stage, and a taken name now
+       stops it with its own message.
+     - The reach check of the tree and final stages.
+   * - R8-9
+     - low
+     - The claim that placement is release 2.0's had no checksum behind it.
+     - ``make place-same-lp21`` compares the two placed DEFs in ``make signoff``.
+     - Release run: the same file, sha256 8167a798....

@@ -28,9 +28,112 @@ clock arrival, the power and the static drop. Release 1.1's views are still buil
 ``make views`` into ``build/mpu/views``.
 
 Release 2.0, the low-power respin, takes release 1.2's place with the same outline,
-pins and bump map and with new views. The next section gives what changes for the
-chip, and the sections after it hold for release 2.0 wherever it gives no new
-figure.
+pins and bump map and with new views. Release 2.1 is release 2.0 with a buffer
+beside each clock pin, and it is the release that ships. The next two sections
+give what changes for the chip, release 2.1's first, and the sections after them
+hold wherever these give no new figure.
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's function, outline, notch, pins, pin order, supply
+pins and bump map, and release 2.0's placement up to the clock trees. The clock
+tree stage now puts a BUFx24 beside each clock pin whose tree root lay more than
+10 um of wire away, so each clock pin drives a few microns of wire into one
+buffer and the block drives the rest (``clocking.rst``, section "Release 2.1").
+``make lp21`` builds it into ``build/mpu_lp21``. The figures of this section come
+from the release run of release 2.1 (``runs/2026-12-21_release21.rst``), and those
+that rest on the SRAMs' typical-only views or estimated powers are estimates.
+
+What the chip takes in anew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 2.0
+   * - GDS
+     - New. Two clock buffers at the bottom edge, and new hold cells and wires
+   * - LEF abstract
+     - The same file as release 2.0's and 1.2's (sha256 c91f18ac...)
+   * - Liberty models at SS, TT and FF
+     - New. Clock pin capacitance 2.46 fF (``clk_core``) and 2.43 fF
+       (``ahb_hclk``) at SS, in place of 13.5 and 6.1 fF
+   * - Netlist and SPEF
+     - New
+   * - SDC of ``func`` and ``shift``
+     - New. The port budgets count from ``links[5].unpacker.segment_index[3]``
+       (``clk_core``) and ``slave.access_write_data[29]`` (``ahb_hclk``)
+
+``make views-timing-lp21`` passes. Every figure of the models lies within 0.6 ps
+of the flat netlist (2 ps allowed) and within 1.2 ps of sign-off (5 ps allowed),
+for both clocks at SS, TT and FF in both modes. The netlist with its SPEF and SDCs
+gives sign-off's slack within 1.03 ps (3 ps allowed). The chip can therefore time
+the block with the models again, without the 3.5 ps margin that release 2.0's
+models needed on the ``clk_core`` ports.
+
+Clocks
+~~~~~~
+
+The chip must balance its trees again, against the latencies below. The pins
+load the chip's drivers with less than release 1.2's pin did (3.55 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk_core``
+     - ``ahb_hclk``
+   * - Latency to balance against, SS, TT and FF (ps)
+     - 280.7, 212.5, 174.1
+     - 98.9, 75.5, 62.1
+   * - Change from release 2.0 (ps)
+     - +8.1, +9.3, +10.2
+     - +17.3, +14.1, +12.5
+   * - Pin load, SS, TT and FF (fF)
+     - 2.46, 2.64, 2.92
+     - 2.43, 2.61, 2.89
+   * - Transition at the first buffer's input, SS, TT and FF (ps)
+     - 16.0, 11.3, 8.9
+     - 16.0, 11.2, 8.9
+
+The latencies are sign-off's register means, and the loads and transitions come
+from ``flow/clock_latency.tcl`` on the hand-off netlist and SPEF with the BUFx4
+that the SDC puts at each clock port. Inside the block the ``clk_core`` port
+registers lie within 23.3 ps of the mean at SS, 18.6 ps at TT and 16.3 ps at FF
+(35.6 ps allowed), and the clock slew at register pins is 28.2 ps at TT.
+
+.. list-table:: Port budgets and margins of release 2.1
+   :header-rows: 1
+
+   * - Interface
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Links in
+     - 104.4
+     - 17.6
+   * - Primitives out
+     - 114.0
+     - 44.1
+   * - AHB-Lite in, ``ahb_hresetn`` included
+     - 1926.6
+     - 6.1 (``ahb_hwdata[24]``)
+   * - AHB-Lite out
+     - 1991.5
+     - 59.6
+   * - Scan in, ``shift``
+     - 7717.9
+     - 19.8
+   * - Scan out, ``shift``
+     - 7712.1
+     - 51.0
+
+The slacks are the worst over each interface's paths in the sign-off run's timing
+reports, printed by ``flow/integration_tables.py``. The block's worst hold is
+now +5.6 ps at FF, on a scan hop inside link 11's alignment buffer. Power at the workload is
+96.63 mW, and the static drop 1.30% on VDD and 1.45% on VSS with the same bumps,
+both estimates as for release 2.0.
 
 Release 2.0
 -----------

@@ -504,3 +504,42 @@ Known misses
 * An IDLE or BUSY transfer during a core reset, a core reset in the cycle after a
   read's acknowledge, and two depth writes within one crossing are not run.
 * Access latencies are checked only against the bounds above.
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's RTL, bench and model, so everything above holds for
+it. ``make signoff`` now rebuilds releases 1.0 to 2.0 as inputs, compares release
+2.1's placed DEF with release 2.0's (``make place-same-lp21``), builds release 2.1
+with ``make lp21`` and runs the whole sign-off of ``signoff/mpu_lp21.toml`` and the
+project's checks on it (``runs/2026-12-21_release21.rst``).
+
+.. list-table:: Project checks of release 2.1 in the release run
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Earlier releases as inputs (``make release-inputs``)
+     - PASS, the final DEFs and netlists of releases 1.0 to 2.0 equal to their
+       checksums
+   * - Placement against release 2.0's (``make place-same-lp21``)
+     - PASS, the same placed DEF (sha256 8167a798...)
+   * - Hand-off views against sign-off (``make views-timing-lp21``)
+     - PASS, models within 0.57 ps of the flat netlist and 1.19 ps of sign-off,
+       netlist with SPEF within 1.03 ps of sign-off
+   * - Clock gate and scan enable timing (``make gate-timing-lp21``)
+     - PASS in all four runs
+   * - Cell count (``make cell-count-lp21``)
+     - PASS, 81,458 placed cells and 1,498 hold repair cells
+   * - Abstract and notch (``make lef-check-lp21``)
+     - PASS, the abstract the same file as release 2.0's and equal to release
+       1.2's, and the notch routed by both routers with no violation
+   * - Scan shift, reset, equivalence, floorplan, flow gate, Vt mix
+     - PASS, as for release 2.0; 4.27% SLVT
+
+The clock tree and final stages stop when a clock pin drives anything but one
+buffer within ``clock_root_reach``. ``make clock-root-case`` runs that check
+(``tests/cases/clock_root/release20.tcl``) on release 2.0's final database with
+release 2.1's reach, and it must fail on the ``clk_core`` root, 83.4 um from its
+pin. It did so in development. It is not a step of ``make signoff``.

@@ -289,3 +289,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass; notch test 0 with each router
      - 81,711
      - 12,403
+   * - Release 2.1: ``make signoff`` from a clean checkout (releases 1.0 to 2.0 rebuilt byte for byte, release 2.1 with the clock roots beside the pins, its sign-off and checks), then ``--release`` (`record <2026-12-21_release21.rst>`__)
+     - cbabe5f
+     - sign-off, SIGNOFF PASS with ``--record`` and with ``--release``; every step of ``make signoff`` passed
+     - +57.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     -
+     - 0 router markers; DRC and LVS pass; notch test 0 with each router
+     - 81,673
+     - 12,454

@@ -53,6 +53,24 @@ mpu_lp,setup_slack_ns,0.036485
 mpu_lp,synth_cells,72916
 mpu_lp,timed_endpoints,59907
 mpu_lp,wire_length_um,676479
+mpu_lp21,bench_cancel_sort_latency_cycles,12
+mpu_lp21,bench_crossing_cycles,35
+mpu_lp21,bench_segments_per_crossing,128
+mpu_lp21,bench_traffic_begin_ns,4169
+mpu_lp21,bench_traffic_end_ns,5428
+mpu_lp21,cell_area_um2,12453.6
+mpu_lp21,core_area_um2,38257.9
+mpu_lp21,die_area_um2,39114.1
+mpu_lp21,excepted_endpoints,6042
+mpu_lp21,exceptions,16
+mpu_lp21,hold_slack_ns,0.005595
+mpu_lp21,max_delays_ns,0.7127
+mpu_lp21,period_ns,0.7127
+mpu_lp21,power_mw,96.6257
+mpu_lp21,setup_slack_ns,0.057784
+mpu_lp21,synth_cells,72916
+mpu_lp21,timed_endpoints,59907
+mpu_lp21,wire_length_um,675602
 mpu_pin_eco,bench_cancel_sort_latency_cycles,12
 mpu_pin_eco,bench_crossing_cycles,35
 mpu_pin_eco,bench_segments_per_crossing,128

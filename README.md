@@ -13,62 +13,64 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 ## Targets and results
 
-Release 2.0 is commit 26a24f2. It is release 1.2's function built again from RTL to
-GDS for less power, in release 1.2's outline, notch, pins and bump map: each SRAM's
-clock behind a gate of its own, clock gates on the register groups that load on few
-cycles, scan chains ordered by clock leaf after the tree, and spare cells for later
-metal-only changes. Every figure below comes from its release run
-([runs/2026-12-21_release20.rst](runs/2026-12-21_release20.rst)): `make signoff`
-from a clean checkout with an empty `build/`, which rebuilt releases 1.0 to 1.2 byte
-for byte, built the respin and gave SIGNOFF PASS, with every project check but the
-views timing passing, then `signoff run signoff/mpu_lp.toml --release`, which passed too.
-Paths through the SRAMs, the power and the drop rest on the SRAMs' typical-only
-views and the specification's estimated SRAM powers, so those figures are estimates.
+Release 2.1 is commit cbabe5f. It is release 2.0, the low-power respin of release
+1.2, with each clock's root buffer beside its clock pin, so that the hand-off timing
+models fit the block again. Synthesis, floorplan and placement are release 2.0's
+byte for byte, and the clock trees and all that follows were built again. Every
+figure below comes from its release run
+([runs/2026-12-21_release21.rst](runs/2026-12-21_release21.rst)): `make signoff`
+from a clean checkout with an empty `build/`, which rebuilt releases 1.0 to 2.0 byte
+for byte, built release 2.1 and gave SIGNOFF PASS with every project check passing,
+then `signoff run signoff/mpu_lp21.toml --release`, which passed too. Paths through
+the SRAMs, the power and the drop rest on the SRAMs' typical-only views and the
+specification's estimated SRAM powers, so those figures are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +36.5 ps |
-| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +4.4 ps at FF, +22.0 ps at SS |
-| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +83.4 ps at SS) |
-| Port registers around the mean clock arrival | 30 ps (sign-off applies 35.6 ps) | 18.3 ps |
+| Core clock, SS 0.63 V 100 C, `func` | 712.7 ps, setup WNS >= 0 | +57.8 ps |
+| Hold at SS and FF, both modes | >= 0 with 8 ps uncertainty | +5.6 ps at FF, +23.4 ps at SS |
+| Fabric clock / scan shift | 4 ns / 10 ns | met (shift setup +98.1 ps at SS) |
+| Port registers around the mean clock arrival | 30 ps (sign-off applies 35.6 ps) | 23.3 ps |
 | Crossing throughput (bench) | 35 cycles | 35, also with links masked |
 | Segments per crossing at full load (bench) | 128 | 128 |
 | Cancel-and-sort latency (bench) | 13 cycles | 12, also with links masked |
-| Power at the workload | at most 130 mW (release 2.0's goal) | 96.5 mW, from 155.9 mW in release 1.2 |
-| Placed cells (without fillers, taps, spares and SRAMs) | about 80,000; at most 82,000 (release 2.0's goal) | 81,496 cells and 20 SRAMs, from 85,298 (`checks/cell_count.py`) |
-| Hold repair cells | at most 1,500 (release 2.0's goal) | 1,404, from 3,752 |
-| Utilization of the L | 56% | 55.2% (synthesized netlist and SRAMs); the final layout fills 61.30% without spares and 61.37% with them |
+| Power at the workload | at most 130 mW (release 2.0's goal) | 96.6 mW, from 155.9 mW in release 1.2 |
+| Placed cells (without fillers, taps, spares and SRAMs) | about 80,000; at most 82,000 (release 2.0's goal) | 81,458 cells and 20 SRAMs (`checks/cell_count.py`) |
+| Hold repair cells | at most 1,500 (release 2.0's goal) | 1,498 |
+| Utilization of the L | 56% | 55.2% (synthesized netlist and SRAMs); the final layout fills 61.45% without spares and 61.53% with them |
 | Outline, notch, ports, pins | release 1.2's | unchanged (frozen check: 0 changes of ports, pin order, pins, outline; abstract's 1,197 pins and notch obstructions equal to release 1.2's) |
-| SLVT share of instances | at most 25% | 1.19% (`checks/vt_mix.py`) |
-| Static IR drop per rail | 3% | VDD 1.30% (9.1 mV), VSS 1.45% (10.1 mV) at 96.5 mW |
-| Shapes on M8, M9, V7, V8, or in the notch | none | none (GDS checks of `make lp`) |
+| SLVT share of instances | at most 25% | 4.27% (`checks/vt_mix.py`; 1.19% in release 2.0) |
+| Static IR drop per rail | 3% | VDD 1.30% (9.1 mV), VSS 1.45% (10.2 mV) at 96.6 mW |
+| Shapes on M8, M9, V7, V8, or in the notch | none | none (GDS checks of `make lp21`) |
 | Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
 | Line and branch coverage | 90% | 100% and 99.6% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
-| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 1.4 ps (3 ps allowed), Liberty models within 3.5 ps at the ports (5 ps allowed); the models' 2 ps fit to the flat netlist is missed (open) |
+| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 1.03 ps (3 ps allowed); Liberty models within 1.2 ps of sign-off (5 ps allowed) and 0.6 ps of the flat netlist (2 ps allowed), both clocks |
+| Clock pin load | release 1.2's 3.55 fF | `clk_core` 2.46 fF, `ahb_hclk` 2.43 fF at SS (13.5 and 6.1 fF in release 2.0) |
 
 ## Status
 
-**Signed off, with one project check open.** The release run gives SIGNOFF PASS for
-the whole `signoff run` on the respin (`signoff/mpu_lp.toml`, with `--release` too),
-and every project check of `make signoff` passes on it but one: the abstract with
-the notch test and the comparison with release 1.2's abstract, the GDS checks, the
-gate timing, floorplan, flow gate, equivalence, scan shift through every chain,
-reset on the RTL and the final netlist, Vt mix and the cell counts. The views timing
-fails its 2 ps fit of the `clk_core` models to the flat netlist (up to 3.5 ps), while
-the models stay within the 5 ps promised against sign-off. `signoff/pending` is
-empty. Releases 1.0, 1.1 and 1.2 are rebuilt byte for byte as inputs
-(`runs/release_inputs.sha256`), and their own sign-off runs stay available as
-`make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2`.
+**Signed off.** The release run gives SIGNOFF PASS for the whole `signoff run` on
+release 2.1 (`signoff/mpu_lp21.toml`, with `--release` too), and every project check
+of `make signoff` passes on it: the abstract with the notch test by both routers and
+the comparison with release 1.2's abstract, the GDS checks, the views timing, the
+gate timing, floorplan, flow gate, equivalence, scan shift through every chain, reset
+on the RTL and the final netlist, Vt mix and the cell counts. Releases 1.0, 1.1, 1.2
+and 2.0 are rebuilt byte for byte as inputs (`runs/release_inputs.sha256`), and
+their own sign-off runs stay available as `make signoff-1.0`, `make signoff-1.1`,
+`make signoff-1.2` and `make signoff-2.0`. `signoff/pending` holds one row, for
+release 2.0 alone: its views timing still fails its 2 ps fit when `make
+signoff-2.0` rebuilds it as it was released.
 
 The sources are laid out by release. `rtl/` and `design.json` hold the RTL that
-ships, release 2.0's, as plain files. `releases/1.0/` holds release 1.0's RTL and
-design file, from which releases 1.0, 1.1 and 1.2 are rebuilt. `tb/` and `model/`
-are release 1.0's bench and model; `eco/link_mask` patches them, with release 1.0's
-RTL, into release 1.2's copy under `build/mpu_link_mask/source` (`make
-link-mask-source`), whose bench and model release 2.0 uses unchanged. The flow
-scripts serve every release: `flow/settings_lp.tcl` turns on release 2.0's measures,
-and `tools/synth_lp.tcl` is its synthesis.
+ships, release 2.0's and 2.1's, as plain files. `releases/1.0/` holds release 1.0's
+RTL and design file, from which releases 1.0, 1.1 and 1.2 are rebuilt. `tb/` and
+`model/` are release 1.0's bench and model; `eco/link_mask` patches them, with
+release 1.0's RTL, into release 1.2's copy under `build/mpu_link_mask/source` (`make
+link-mask-source`), whose bench and model releases 2.0 and 2.1 use unchanged. The
+flow scripts serve every release: `flow/settings_lp.tcl` turns on release 2.0's
+measures, `flow/settings_lp21.tcl` adds release 2.1's root buffers on top, and
+`tools/synth_lp.tcl` is the synthesis of both.
 
 Closed:
 - RTL of every unit at full size, with the reference model, the bench (11 runs with
@@ -77,14 +79,13 @@ Closed:
 - Layout from synthesis to GDS on M1 to M7 with no router marker. Setup and hold are
   met at SS, TT and FF in `func` and `shift`, DRC and LVS pass, and there is no
   shape above M7.
-- Power 96.5 mW at the workload against the goal of 130 mW, 81,496 placed cells
-  against 82,000, and 1,404 hold repair cells against 1,500.
+- Power 96.6 mW at the workload against the goal of 130 mW, 81,458 placed cells
+  against 82,000, and 1,498 hold repair cells against 1,500.
 - Static IR drop within 3% on both rails, with release 1.2's bump map.
-- Hand-off views of the respin, with the notch test by two routers.
+- Hand-off views, with the notch test by two routers, and Liberty models that fit
+  the flat netlist within 0.6 ps.
 
 Open:
-- The views timing check: the `clk_core` timing models miss the 2 ps fit to the
-  flat netlist by up to 3.5 ps (runs/2026-12-21_release20.rst).
 - SRAM timing and power rest on typical-only views and the specification's estimated
   macro powers.
 - 12 of 44,302 compare points of the RTL check (the event counters) rest on random
@@ -92,10 +93,50 @@ Open:
 - Synthesis gates 6 of the 21 register groups that the power plan found worth a gate;
   the others have a synchronous clear or 4-bit enables, or the hold cost was too
   high (doc/power.rst). The power target is met without them.
+- Hold repair cells stand 2 under their goal of 1,500. The count moves by about 7%
+  when the clock latencies move, even with the placement fixed.
+
+## Release 2.1
+
+Commit cbabe5f, tagged `v2.1` where tags are kept. Verdict: SIGNOFF PASS, whole run
+and `--release`; `make signoff` 18 of 18 steps
+([runs/2026-12-21_release21.rst](runs/2026-12-21_release21.rst)).
+
+What changed, and why:
+- Clock roots. In release 2.0 the tree builder put the `clk_core` root 83 um of wire
+  from its pin, because the top of its tree fell there and it buffers only a longer
+  wire. The chip's driver then drove that wire, the pin loaded it with 13.5 fF, and
+  the Liberty models, which lump the wire into the pin capacitance, missed their
+  2 ps fit to the flat netlist by up to 3.5 ps. The clock tree stage now puts a
+  BUFx24 beside each clock pin whose root lies over 10 um of wire away, for
+  `clk_core` and `ahb_hclk` alike, and the tree and final stages check it
+  (doc/clocking.rst, "Release 2.1").
+- Nothing else. The RTL, synthesis, floorplan and placement are release 2.0's, and
+  `make place-same-lp21` shows the placed DEF before the trees to be the same file.
+  The hold margin stays at 4 ps.
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| `clk_core` pin load at SS, wire to the first buffer | 13.5 fF, 83.4 um | 2.46 fF, 1.9 um |
+| `ahb_hclk` pin load at SS, wire to the first buffer | 6.1 fF, 31.0 um | 2.43 fF, 1.5 um |
+| Mean latency `clk_core`, SS (ps) | 272.6 | 280.7 |
+| Mean latency `ahb_hclk`, SS (ps) | 81.6 | 98.9 |
+| Models against the flat netlist, worst | 3.52 ps | 0.57 ps |
+| Setup SS, hold FF (ps) | +36.5, +4.4 | +57.8, +5.6 |
+| Hold repair cells | 1,404 | 1,498 |
+| Power at the workload | 96.48 mW | 96.63 mW |
+
+Known limitations:
+- The chip must balance its clock trees again: `clk_core` is 8 to 10 ps and
+  `ahb_hclk` 12 to 17 ps later than in release 2.0 (doc/integration.rst).
+- The `clk_core` port registers now lie within 23.3 ps of the mean at SS (18.3 ps
+  in release 2.0, 35.6 ps allowed).
+- Hold repair cells are 1,498 against the goal of 1,500.
+- The limitations of release 2.0 below still hold, but for its views timing.
 
 ## Release 2.0
 
-Commit 26a24f2, tagged `v2.0` where tags are kept. Verdict: SIGNOFF PASS, whole run and `--release`; `make signoff` 15 of 16 steps, with the views timing failed
+Commit 26a24f2, tagged `v2.0` where tags are kept. Verdict: SIGNOFF PASS, whole run and `--release`; `make signoff` of its release run (now `make signoff-2.0`) 15 of 16 steps, with the views timing failed
 ([runs/2026-12-21_release20.rst](runs/2026-12-21_release20.rst)).
 
 What changed, and why:
@@ -136,7 +177,8 @@ Known limitations:
   against sign-off. The `clk_core` root buffer sits about 80 um of wire from the
   pin, which the model lumps into 13.5 fF of pin capacitance (3.55 fF in release
   1.2). Where a few picoseconds matter, the chip should time the block with its
-  netlist and SPEF.
+  netlist and SPEF. Release 2.1 fixes this, and `make signoff-2.0` still shows it
+  (listed in `signoff/pending`).
 - Hold at FF is +4.4 ps, down from +8.5 ps, since hold repair now keeps a 4 ps
   margin.
 - With `scan_en` high every clock gate is open, so a scan test writes the SRAMs
@@ -245,25 +287,29 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence, and for release 2.0 the bench with mutants and the flow through detailed routing |
+| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence, and for release 2.1 the bench with mutants and the flow through detailed routing |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
 | `make pin-eco` | release 1.1: the pin ECO on release 1.0's final database, with its GDS, views and picture, into `build/mpu_pin_eco/` |
-| `make lef-check`, `make lef-check-eco`, `make lef-check-lm`, `make lef-check-lp`, `make lef-check-bad` | the LEF abstract of release 1.0, 1.1, 1.2 or 2.0 against its layout and beside a stand-in receiver in the notch (for 1.1 abutting and routed by two routers), and faulty copies, which must fail (doc/integration.rst) |
+| `make lef-check`, `make lef-check-eco`, `make lef-check-lm`, `make lef-check-lp`, `make lef-check-lp21`, `make lef-check-bad` | the LEF abstract of release 1.0, 1.1, 1.2, 2.0 or 2.1 against its layout and beside a stand-in receiver in the notch (for 1.1 abutting and routed by two routers), and faulty copies, which must fail (doc/integration.rst) |
 | `make reset-check`, `make reset-check-bad` | four states after reset on the RTL and the final netlist, and damaged netlists that must fail (outside CI) |
 | `make link-mask-source`, `make link-mask-synth` | release 1.2: the RTL, bench and model with the patches of `eco/link_mask` applied to a copy in `build/mpu_link_mask/source/`, and its synthesis, the ECO's reference netlist |
 | `make link-mask-eco` | release 1.2: the link-mask ECO on release 1.1's final database, with its GDS, views and picture, into `build/mpu_link_mask/` |
 | `make lp`, `make lp-synth`, `lp-place`, `lp-cts`, `lp-route`, `lp-final` | release 2.0: the respin from `rtl/` through every stage to GDS, picture and views, into `build/mpu_lp/` (or up to one stage) |
-| `make signoff` | release 2.0: releases 1.0 to 1.2 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, the respin, its full sign-off run and the project's own checks |
-| `make gate-timing-lp`, `make gate-timing-case` | the clock gates' enables in both modes and `scan_en` at the shift clock, at SS and FF, and a late scan enable that must fail |
-| `make cell-count-lp`, `make cell-count-case` | placed cells, hold repair cells, spares and utilization of the respin against its goals, and faulty DEFs that must fail |
-| `make abstract-same-case` | release 1.0's abstract, which must fail the comparison with release 1.2's that `make lef-check-lp` makes |
+| `make lp21`, `make lp21-synth`, `lp21-place`, `lp21-cts`, `lp21-route`, `lp21-final` | release 2.1: the same with the root buffers beside the clock pins, into `build/mpu_lp21/` |
+| `make place-same-lp21` | release 2.1's placed DEF compared with release 2.0's, which must be the same file |
+| `make clock-root-case` | release 2.0's final database under release 2.1's clock root check, which it must fail (outside `make signoff`) |
+| `make clock-report-lp`, `make clock-report-lp21` | clock latency by kind of pin, and the load and edge at each clock pin, at SS, TT and FF from the hand-off netlist and SPEF |
+| `make signoff` | release 2.1: releases 1.0 to 2.0 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, release 2.1, its full sign-off run and the project's own checks |
+| `make gate-timing-lp21`, `make gate-timing-case` | the clock gates' enables in both modes and `scan_en` at the shift clock, at SS and FF, and a late scan enable that must fail |
+| `make cell-count-lp21`, `make cell-count-case` | placed cells, hold repair cells, spares and utilization of the respin against its goals, and faulty DEFs that must fail |
+| `make abstract-same-case` | release 1.0's abstract, which must fail the comparison with release 1.2's that `make lef-check-lp21` makes |
 | `make power-plan`, `make power-plan-case` | the power plan's tables from release 1.2's sign-off power run and workload (doc/power.rst), and a cut power run that must stop it (outside CI) |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | the sign-off runs of releases 1.0, 1.1 and 1.2 with their own checks, as they were released |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-2.0` | the sign-off runs of releases 1.0, 1.1, 1.2 and 2.0 with their own checks, as they were released |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
 | `make eco-case` | the ECO stage on a routed copy with setup, hold and slew faults put in (outside CI) |
-| `make views-timing`, `make views-timing-eco`, `make views-timing-lm`, `make views-timing-lp`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models of release 1.0, 1.1, 1.2 or 2.0 timed in OpenSTA against the whole sign-off run of that layout, and the bad inputs that this comparison must refuse (outside CI) |
+| `make views-timing`, `make views-timing-eco`, `make views-timing-lm`, `make views-timing-lp`, `make views-timing-lp21`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models of release 1.0, 1.1, 1.2, 2.0 or 2.1 timed in OpenSTA against the whole sign-off run of that layout, and the bad inputs that this comparison must refuse (outside CI) |
 | `make bumps`, `make grid-plan` | the bump feed points for sign-off, and the static drop of one rail (`PLAN_NET`) from a sign-off power run, for sizing the grid |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; everything
