@@ -343,7 +343,8 @@ The slave takes 32-bit transfers only. Addresses are byte addresses.
    * - 0x000
      - ``INFO``
      - RO
-     - Bits 7:0 N, bits 15:8 the link count (16)
+     - Bits 7:0 N, bits 15:8 the link count (16), bits 23:16 the revision code
+       (0 in releases 1.0 to 2.1, 1 in release 2.2)
    * - 0x004
      - ``DEPTH``
      - RW
@@ -389,7 +390,13 @@ other than 32 bits, an address that is not word aligned or not in the table, a w
 to ``INFO`` or ``STATUS``, a write of 0 to ``DEPTH``, and any transfer while the
 core is in reset. Releases 1.0 and 1.1 have no ``LINK_MASK`` and answer ERROR at
 0x014 as well. In every release 0x018 and 0x01C are unmapped. Release 2.0 has
-release 1.2's function exactly, ``LINK_MASK`` included.
+release 1.2's function exactly, ``LINK_MASK`` included, and so has release 2.1.
+
+The reset values of ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK`` are taken
+at a core reset in releases 1.0 to 2.1 and at a fabric reset in release 2.2 (see
+`Resets`_). The revision code is raised by each later change that is made on the
+metal layers alone, so software can tell such releases apart, since they keep the
+outline and pins of their base.
 
 Requests that meet
 ------------------
@@ -442,8 +449,22 @@ Requests that meet
      - The open frame is cut and counts ``ERR_SOF`` once. The masked frame is
        dropped whole and counts nothing.
    * - Core reset with links masked
-     - ``LINK_MASK`` is 0 after the reset, so every link is taken again from the
-       first word at E+2 (see `Resets`_).
+     - Releases 1.2 to 2.1: ``LINK_MASK`` is 0 after the reset, so every link is
+       taken again from the first word at E+2. Release 2.2: the mask is kept, and
+       a masked link stays dropped from E+2 on (see `Resets`_).
+   * - Fabric reset with links masked (release 2.2)
+     - The mask clears at edge G+2 (see `Resets`_), as a write of 0 that takes
+       effect there. A link's next header sampled from G+2 on opens a frame.
+   * - Fabric reset that changes ``DEPTH`` (release 2.2)
+     - A depth other than 2 returns to 2 at G+2, as a write of 2 that takes effect
+       there: the new depth decides from the next phase 0 on, and 16 releases are
+       suppressed. A depth that is already 2 changes nothing.
+   * - Fabric reset and a configuration write in flight (release 2.2)
+     - A configuration write that a fabric reset cut off never survives it. The
+       core carries such a write out within five ``clk_core`` edges of the first
+       ``ahb_hclk`` edge that samples ``ahb_hresetn`` low, and the registers are
+       held at their reset values until edge R+1, which comes later by the rule in
+       `Resets`_. The write gets no response.
    * - ``link_bc0`` relock
      - See `Timer and link_bc0`_.
    * - AHB access during a core reset
@@ -471,8 +492,11 @@ and ``link_bc0`` that are taken are those sampled at E+2. A core reset pulse mus
 at least two ``clk_core`` periods long.
 
 A core reset alone clears the timer (unlocked), the unpackers, slot counts, candidate
-lists, pipeline, output registers, configuration registers and counters. The LUT
-contents stay. A write that was already waiting for the core when ``rst_core_n``
+lists, pipeline, output registers and counters. In releases 1.0 to 2.1 it also sets
+``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK`` to their reset values, and
+software must write them again before ``link_bc0`` locks the timer. In release 2.2
+they keep their values through a core reset, and only a fabric reset sets them
+(below). The LUT contents stay in every release. A write that was already waiting for the core when ``rst_core_n``
 fell may have been carried out although it is answered with ERROR. Only transfers
 whose address phase comes after the fall are sure to change nothing, so software
 rewrites a transfer that a core reset ended with ERROR. After the
@@ -498,9 +522,51 @@ first edge at which ``ahb_hresetn`` is sampled low, ``ahb_hreadyout`` is high an
 ``ahb_hresp`` low. A transfer whose address phase is sampled at the first edge with
 ``ahb_hresetn`` high is taken. It is forwarded to the core three cycles later, so that
 an acknowledge of an access from before the reset has left the synchronizer. A fabric reset alone
-leaves the core untouched: an access already captured by the core half completes
-there, without an acknowledge to the new fabric side, and the fabric's next access is
-not confused with it.
+leaves the rest of the core untouched: an access already captured by the core half
+completes there, without an acknowledge to the new fabric side, and the fabric's next
+access is not confused with it.
+
+In releases 1.0 to 2.1 a fabric reset changes no core register. In release 2.2
+``ahb_hresetn`` also resets ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK``,
+through a two-flop synchronizer of its own in the ``clk_core`` domain, built like
+the core reset's. Let G be the first ``clk_core`` edge at which ``ahb_hresetn`` is
+sampled low and R the first at which it is sampled high again. The four registers
+take their reset values at every edge from G+2 to R+1. The first access that can
+change them reaches the core half about 20 ``clk_core`` edges after R+1 at the
+nominal clocks, since the fabric side forwards it three ``ahb_hclk`` cycles after
+the reset. Their values switch
+at one edge, as for a write, so a fabric reset alone acts as writes of the reset
+values at G+2: a new depth takes effect in the next phase 0 and suppresses 16
+releases, a cleared mask bit takes effect at the link's next header, and new
+windows and weights apply to the lists that close after G+2. The timer, the links,
+the counters and the LUT go on, so a locked timer stays locked.
+
+``ahb_hresetn`` must stay low until at least the fifth ``clk_core`` edge after the
+first ``ahb_hclk`` edge that samples it low, with ``clk_core`` running. A write that
+the reset cut off is then cleared with the rest (see `Requests that meet`_). At the
+nominal clocks one ``ahb_hclk`` period is 5.6 ``clk_core`` periods, so a reset that
+``ahb_hclk`` samples low at two edges or more meets this as long as ``clk_core``
+runs. A reset sampled low at one edge alone may release too early. Only a fabric
+reset that meets this rule is sure to set the four registers. After one that does
+not, for example one while ``clk_core`` is stopped, software must write them.
+
+Power-up (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Until the first fabric reset that meets the rule above, ``DEPTH``, ``WINDOW``,
+``WEIGHT`` and ``LINK_MASK`` hold unknown values, and a core reset does not set them.
+At power-up that fabric reset must therefore come before ``rst_core_n`` is released,
+so both resets are held from power-on until both clocks run, and ``ahb_hresetn`` is
+released at least as late as five ``clk_core`` edges after ``clk_core`` starts. A
+core reset released first would let the timer lock with unknown settings. After
+power-up, core resets keep the configuration, and software writes it again only
+after a fabric reset. A core reset during a fabric reset, or a fabric reset during a
+core reset, changes nothing in either rule, since the two resets reach different
+registers.
+
+In scan mode (``scan_mode`` high) both synchronizers are bypassed: the four
+registers are held in reset while ``ahb_hresetn`` is low at the port, as the core
+registers are while ``rst_core_n`` is low.
 
 Scan test
 ---------
@@ -508,8 +574,9 @@ Scan test
 In functional use ``scan_mode`` and ``scan_en`` are low. While ``scan_en`` is high,
 every clock gate of the block is open, the gates in front of the SRAMs included.
 The SRAMs' chip and write enables then come from registers that are shifting, so
-a scan test writes the alignment and LUT SRAMs at random. After a scan test, both
-resets must be applied and every LUT entry (0x1000 to 0x1FFC) must be written
+a scan test writes the alignment and LUT SRAMs at random, and it leaves the
+registers with the values shifted in. After a scan test, both
+resets must be applied as at power-up, and every LUT entry (0x1000 to 0x1FFC) must be written
 again, because a core reset keeps the LUT contents. The alignment SRAMs need
 nothing, since the core reset clears the slot counts and no stale entry is
 released. Release 1.2 behaves the same way, because its SRAMs are clocked on
