@@ -10,7 +10,9 @@ PYTHON ?= python3
 # Layout runs stay on eight cores, pinned, one at a time
 LAYOUT_CPUS ?= 0-7
 LAYOUT_THREADS ?= 8
-LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+# EXTRA_SDC names constraints that a release adds to the shared ones.
+EXTRA_SDC ?=
+LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) EXTRA_SDC="$(EXTRA_SDC)" \
 	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
 
 # Release 1.0's sources and synthesis by default. Releases 2.0 and 2.1 name their own
@@ -131,7 +133,8 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl fl
 	$(PYTHON) flow/abstract_lef.py --box $(BUILD)/views_abstract_box.lef \
 		--tech $(PLATFORM)/asap7_tech_7m.lef $(ABSTRACT_OPTIONS) --output $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl constraints/$(DESIGN)_%.sdc \
+		$(EXTRA_SDC)
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)
@@ -139,7 +142,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/view
 # Each model is written as $(BUILD)/views_CORNER_model.lib, whose clock-to-output
 # and clock tree arcs lack the derates, and flow/model_derate.py adds them.
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl flow/settings.tcl \
-		constraints/$(DESIGN)_func.sdc flow/model_derate.py
+		constraints/$(DESIGN)_func.sdc $(EXTRA_SDC) flow/model_derate.py
 	mkdir -p $(LOGS) $(VIEWS)
 	VIEW=$* $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 		|| (tail -20 $(LOGS)/views_$*.log; exit 1)

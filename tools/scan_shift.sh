@@ -31,8 +31,23 @@ EOF
     netlist=$work/layout.v
 fi
 
-# Scan flops, which the chains must hold between them, spares left out
-scan_flops=$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+\s' "$netlist" | grep -cvE '^\s*\S+\s+spare_')
+# Scan flops, which the chains must hold between them. A spare counts once an
+# ECO has taken it, that is once its clock has left the cluster's tie cell.
+scan_flops=$(python3 - "$netlist" <<'EOF'
+import re
+import sys
+
+count = 0
+for name, body in re.findall(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", open(sys.argv[1]).read(), re.M | re.S):
+    clock = re.search(r"\.CLK\(\s*([^)\s]+)\s*\)", body)
+    if not clock:
+        sys.exit(f"{name} has no clock")
+    if name.startswith("spare_") and clock.group(1).endswith("_tie"):
+        continue
+    count += 1
+print(count)
+EOF
+) || fail "cannot count the scan flops of $label"
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $label"
 
 # Sources
