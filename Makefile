@@ -156,6 +156,64 @@ clock-report-$(1): $(1)
 endef
 $(foreach respin,$(RESPINS),$(eval $(call respin_targets,$(respin))))
 
+# Release 2.2: configuration kept through a core reset and the revision code,
+# mapped onto release 2.1's spare cells by a metal-only ECO on its final
+# database (eco/config_keep.tcl). Its RTL is rtl/ and its bench and model are
+# release 1.2's, each with the patches of eco/config_keep applied to a copy.
+# That copy, synthesized with release 2.0's script, is the ECO's reference netlist.
+CK_BUILD := build/$(DESIGN)_config_keep
+CK_SOURCE := $(CK_BUILD)/source
+CK_SYNTH := $(CK_BUILD)/synth
+CK_SDC := constraints/$(DESIGN)_config_keep_func.sdc constraints/$(DESIGN)_config_keep_shift.sdc
+CK_PATCHES := eco/config_keep/design.patch eco/config_keep/rtl.patch eco/config_keep/bench.patch eco/config_keep/model.patch
+
+$(CK_SOURCE)/design.json: design.json $(wildcard rtl/*.sv) $(CK_PATCHES) | $(LM_SOURCE)/design.json
+	rm -rf $(CK_SOURCE) $(CK_SOURCE).part
+	mkdir -p $(CK_SOURCE).part
+	sed -e 's|"build/$(DESIGN)_link_mask/source/|"$(CK_SOURCE)/|' -e 's|"rtl/|"$(CK_SOURCE)/rtl/|' design.json \
+		> $(CK_SOURCE).part/design.json
+	cp -r rtl $(LM_SOURCE)/tb $(LM_SOURCE)/model $(CK_SOURCE).part/
+	for patch in $(CK_PATCHES); do patch -p1 -s -d $(CK_SOURCE).part < $$patch || exit 1; done
+	mv $(CK_SOURCE).part $(CK_SOURCE)
+
+.PHONY: config-keep-source config-keep-synth
+config-keep-source: $(CK_SOURCE)/design.json
+
+ifneq ($(BUILD),$(CK_BUILD))
+$(INPUTS)/config_keep_synth.sum: design.json $(wildcard rtl/*.sv) eco/config_keep/rtl.patch constraints/mpu_func.sdc tools/synth_lp.tcl \
+		$(PLATFORM)/files.tcl
+$(CK_SYNTH)/1_synth.v: $(INPUTS)/config_keep_synth.sum | $(CK_SOURCE)/design.json
+	mkdir -p $(CK_SYNTH)/logs
+	$(SYNTHESIS) --run-record $(CK_SYNTH)/logs/1_synth.json tools/synth_lp.tcl $(PLATFORM) $(CK_SYNTH) \
+		$(CK_SOURCE)/design.json > $(CK_SYNTH)/logs/1_synth.log 2>&1 || (tail -20 $(CK_SYNTH)/logs/1_synth.log; exit 1)
+endif
+
+config-keep-synth: $(CK_SYNTH)/1_synth.v
+
+# The ECO reads release 2.1's final database with release 2.1's settings, and
+# writes its own; GDS, views and picture follow by the flow's rules.
+CK_RUN = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(CK_BUILD) RELEASE_DIR=$(LP21_BUILD) FLOW_VARIANT=lp21 \
+	taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
+
+ifneq ($(BUILD),$(CK_BUILD))
+$(INPUTS)/config_keep.sum: $(LP21_BUILD)/6_final.odb $(FLOW_SETTINGS) eco/config_keep.tcl $(CK_SDC)
+$(CK_BUILD)/6_final.odb: $(INPUTS)/config_keep.sum
+	mkdir -p $(CK_BUILD)/logs
+	$(CK_RUN) -log $(CK_BUILD)/logs/config_keep.log eco/config_keep.tcl > /dev/null \
+		|| (tail -20 $(CK_BUILD)/logs/config_keep.log; exit 1)
+	grep '^config_keep:' $(CK_BUILD)/logs/config_keep.log
+endif
+
+$(CK_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
+
+.PHONY: config-keep-eco config-keep-layout
+config-keep-layout: $(CK_BUILD)/6_final.odb
+
+config-keep-eco: $(CK_BUILD)/6_final.odb $(CK_SYNTH)/1_synth.v
+	@$(call stale_outputs,$(CK_BUILD))
+	$(MAKE) --no-print-directory BUILD=$(CK_BUILD) FLOW_VARIANT=lp21 EXTRA_SDC="$(CK_SDC)" -o $(CK_BUILD)/6_final.odb \
+		$(CK_BUILD)/6_final.gds $(CK_BUILD)/6_final.png $(VIEW_FILES:$(BUILD)/%=$(CK_BUILD)/%)
+
 # Clock latency by kind of pin, and the load and edge at each clock pin, at
 # each corner in func, from the hand-off netlist and SPEF (flow/clock_latency.tcl).
 # For a respin: make clock-report-lp21, which builds the respin first and takes

@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/mpu.toml
 CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check \
-	link-mask-bench link-mask-layout flow-gate-lm equiv-lm lp-bench lp21-route
+	link-mask-bench link-mask-layout flow-gate-lm equiv-lm lp-bench lp21-route ck-bench
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
@@ -61,12 +61,14 @@ vt-check: $(BUILD)/6_final.odb
 	$(PYTHON) checks/vt_mix.py $(BUILD)/6_final.def
 
 # Everything from a clean checkout to the GDS, the whole sign-off run and the
-# project's own checks, on the layout that ships now (release 2.1). Releases
-# 1.0 to 2.0 are rebuilt byte for byte first, since the frozen check compares
-# with release 1.2 and release 2.1 keeps release 2.0's placement, and their own
-# sign-off runs stay as make signoff-1.0, signoff-1.1, signoff-1.2 and
-# signoff-2.0.
-SIGNOFF_STEPS := gds pin-eco link-mask-eco lp-final release-inputs place-same-lp21 lp21 lef-check-lp21 \
+# project's own checks, on the layout that ships now (release 2.2). Releases
+# 1.0 to 2.1 are rebuilt byte for byte first, since release 2.2 is an ECO on
+# release 2.1's database, whose frozen check and mask comparison start there,
+# and their own sign-off runs stay as make signoff-1.0 to signoff-2.1.
+SIGNOFF_STEPS := gds pin-eco link-mask-eco lp-final place-same-lp21 lp21 release-inputs config-keep-eco \
+	mask-compare-ck mask-compare-case lef-check-ck full-signoff-ck views-timing-ck gate-timing-ck \
+	floorplan-check-ck flow-gate-ck equiv-ck scan-check-ck reset-check-ck vt-check-ck cell-count-ck clock-root-ck
+SIGNOFF_STEPS_2.1 := gds pin-eco link-mask-eco lp-final place-same-lp21 lp21 release-inputs lef-check-lp21 \
 	full-signoff-lp21 views-timing-lp21 gate-timing-lp21 floorplan-check-lp21 flow-gate-lp21 equiv-lp21 \
 	scan-check-lp21 reset-check-lp21 vt-check-lp21 cell-count-lp21
 SIGNOFF_STEPS_1.0 := gds views lef-check full-signoff views-timing floorplan-check flow-gate equiv scan-check \
@@ -78,7 +80,7 @@ SIGNOFF_STEPS_1.2 := gds pin-eco link-mask-eco release-inputs lef-check-lm full-
 SIGNOFF_STEPS_2.0 := gds pin-eco link-mask-eco release-inputs lp lef-check-lp full-signoff-lp views-timing-lp \
 	gate-timing-lp floorplan-check-lp flow-gate-lp equiv-lp scan-check-lp reset-check-lp vt-check-lp cell-count-lp
 
-.PHONY: full-signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 release-inputs
+.PHONY: full-signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-2.1 release-inputs
 signoff:
 	checks/run_steps.sh $(SIGNOFF_STEPS)
 
@@ -94,11 +96,14 @@ signoff-1.2:
 signoff-2.0:
 	checks/run_steps.sh $(SIGNOFF_STEPS_2.0)
 
+signoff-2.1:
+	checks/run_steps.sh $(SIGNOFF_STEPS_2.1)
+
 full-signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
-# The final DEF and netlist of releases 1.0, 1.1, 1.2 and 2.0 against their checksums
-release-inputs: pin-eco link-mask-eco lp-final
+# The final DEF and netlist of releases 1.0 to 2.1 against their checksums
+release-inputs: pin-eco link-mask-eco lp-final lp21-final
 	sha256sum -c runs/release_inputs.sha256
 
 # Release 1.1: sign-off of the pin ECO's layout, and the project's checks on its
@@ -459,3 +464,88 @@ clock-root-case: lp-final
 	@grep -q 'the clk_core root lies 83.4 um of wire from its pin' $(LP_BUILD)/logs/clock_root_case.log \
 		|| { echo "clock-root-case: it fails, but not on the clk_core root"; tail -3 $(LP_BUILD)/logs/clock_root_case.log; exit 1; }
 	@grep -E '^case:|root lies' $(LP_BUILD)/logs/clock_root_case.log
+
+# Release 2.2: the patched bench, the ECO's sign-off and the project's checks on
+# its netlist, layout and views. The checks of the RTL take the patched copy.
+CK_CONFIG := signoff/$(DESIGN)_config_keep.toml
+CK_SIGNOFF_RESULTS := build/signoff/$(DESIGN)_config_keep
+CK_DESIGN = DESIGN_JSON=$(CK_SOURCE)/design.json
+CK_INNER = $(MAKE) --no-print-directory BUILD=$(CK_BUILD) FLOW_VARIANT=lp21 EXTRA_SDC="$(CK_SDC)" \
+	-o $(CK_BUILD)/6_final.odb
+
+# Masks that the ECO may make again: the routing layers and their vias. New
+# cuts land on the cells' M1 pins, but no M1 shape changes.
+CK_MASKS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+.PHONY: ck-bench lef-check-ck full-signoff-ck views-timing-ck gate-timing-ck floorplan-check-ck flow-gate-ck \
+	equiv-ck scan-check-ck reset-check-ck vt-check-ck cell-count-ck clock-root-ck mask-compare-ck mask-compare-case
+ck-bench: $(CK_SOURCE)/design.json $(PLATFORM)/files.tcl
+	cd $(CK_SOURCE) && $(PYTHON) -m pytest -q model/test_model.py
+	$(SIGNOFF) run $(CK_CONFIG) --only lock,design,bench,mutants,faults --out build/signoff/$(DESIGN)_ck_bench
+
+lef-check-ck: config-keep-eco link-mask-eco
+	$(CK_INNER) RECEIVER=$(CK_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
+	$(PYTHON) checks/abstract_same.py --abstract $(CK_BUILD)/views/$(DESIGN).lef \
+		--reference $(LM_BUILD)/views/$(DESIGN).lef
+
+full-signoff-ck: config-keep-eco
+	$(SIGNOFF) run $(CK_CONFIG) $(CK_SIGNOFF_FLAGS)
+
+views-timing-ck: config-keep-eco
+	$(CK_INNER) SIGNOFF_RESULTS=$(CK_SIGNOFF_RESULTS) views-timing
+
+gate-timing-ck: config-keep-eco
+	$(CK_INNER) gate-timing
+
+floorplan-check-ck: config-keep-eco
+	$(PYTHON) checks/floorplan_check.py --def $(CK_BUILD)/6_final.def --netlist $(CK_SYNTH)/1_synth.v \
+		--platform $(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
+
+flow-gate-ck: config-keep-eco
+	$(PYTHON) checks/flow_gate.py --build $(CK_BUILD) --log $(CK_BUILD)/logs/config_keep.log
+
+equiv-ck: config-keep-eco
+	$(CK_DESIGN) tools/equiv.sh $(CK_BUILD)/6_final.v $(CK_SYNTH)/1_synth_stages
+
+scan-check-ck: config-keep-eco
+	tools/scan_shift.sh $(CK_BUILD)/6_final.v
+
+reset-check-ck: config-keep-eco
+	$(CK_DESIGN) tools/xsim.sh
+	$(CK_DESIGN) tools/xsim.sh $(CK_BUILD)/6_final.v
+
+vt-check-ck: config-keep-eco
+	$(PYTHON) checks/vt_mix.py $(CK_BUILD)/6_final.def
+
+cell-count-ck: config-keep-eco
+	$(PYTHON) checks/cell_count.py --def $(CK_BUILD)/6_final.def --netlist $(CK_BUILD)/6_final.v \
+		--platform $(PLATFORM) --max-cells 82000 --max-hold 1500
+
+# The clock pins still drive their root buffers within release 2.1's reach
+clock-root-ck: config-keep-eco
+	PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(CK_BUILD) FLOW_VARIANT=lp21 taskset -c $(LAYOUT_CPUS) \
+		$(LAYOUT) -threads $(LAYOUT_THREADS) -exit -log $(CK_BUILD)/logs/clock_root.log \
+		checks/clock_roots.tcl > /dev/null || (tail -5 $(CK_BUILD)/logs/clock_root.log; exit 1)
+	grep -E '^final: .* pin drives' $(CK_BUILD)/logs/clock_root.log
+
+# Release 2.2's GDS against release 2.1's, layer by layer
+mask-compare-ck: config-keep-eco lp21
+	$(STREAM_PYTHON) checks/mask_compare.py --before $(LP21_BUILD)/6_final.gds --after $(CK_BUILD)/6_final.gds \
+		--top $(DESIGN) --may-change $(CK_MASKS) | tee $(CK_BUILD)/mask_compare.txt
+
+# Release 2.0's GDS against release 2.1's must fail, since the clock tree stage
+# of release 2.1 placed new buffers
+mask-compare-case: lp-final lp21
+	$(call respin_make,lp) $(LP_BUILD)/6_final.gds
+	@if $(STREAM_PYTHON) checks/mask_compare.py --before $(LP_BUILD)/6_final.gds --after $(LP21_BUILD)/6_final.gds \
+			--top $(DESIGN) --may-change $(CK_MASKS) > $(LP21_BUILD)/mask_compare_case.log 2>&1; then \
+		echo "mask-compare-case: release 2.0 against 2.1 passes"; exit 1; \
+	fi
+	@grep -q '^mask_compare: FAIL layers that must stay changed: .*M1' $(LP21_BUILD)/mask_compare_case.log \
+		|| { echo "mask-compare-case: it fails, but not on the base layers"; tail -3 $(LP21_BUILD)/mask_compare_case.log; exit 1; }
+	@grep '^mask_compare: FAIL' $(LP21_BUILD)/mask_compare_case.log
+
+# Clock latency, pin load and edge of release 2.2, as clock-report-lp21 gives them
+.PHONY: clock-report-ck
+clock-report-ck: config-keep-eco
+	$(CK_INNER) clock-report

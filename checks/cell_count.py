@@ -158,6 +158,17 @@ def netlist_instances(path, masters):
     return count
 
 
+def used_spares(path):
+    """Spare cells that an ECO has wired, by name and master: those with an input off the cluster's tie net."""
+    used = {}
+    text = open(path).read()
+    for master, name, body in re.findall(r"^\s*(\S+)\s+(spare_\S+)\s*\((.*?)\);", text, re.M | re.S):
+        nets = re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", body)
+        if any(pin not in ("Y", "QN", "L") and net and not net.endswith("_tie") for pin, net in nets):
+            used[name.replace("\\", "")] = master
+    return used
+
+
 def area(masters, counts):
     total = 0.0
     for master, count in counts.items():
@@ -250,6 +261,20 @@ def main():
         if instances != in_def:
             print(f"FAIL netlist {arguments.netlist} holds {instances} instances, the DEF {in_def} without fillers")
             failures += 1
+
+        # Spares that an ECO took, and the pool left in each cluster
+        used = used_spares(arguments.netlist)
+        print(f"spare cells used by an ECO: {len(used)}")
+        for master, count in sorted(Counter(used.values()).items()):
+            print(f"    {count:5d} {master}")
+        pool = {}
+        for name, master in layout["components"]:
+            if name.startswith(SPARE_PREFIX) and name not in used and not master.startswith("TIE"):
+                cluster = name.rsplit("_", 2)[0]
+                pool.setdefault(cluster, Counter())[master.split("_")[0]] += 1
+        print(f"spare pool left: {sum(sum(counts.values()) for counts in pool.values())} cells in {len(pool)} clusters")
+        for cluster, counts in sorted(pool.items()):
+            print(f"    {cluster:<12} {' '.join(f'{count} {master}' for master, count in sorted(counts.items()))}")
     if arguments.max_cells is not None and cells > arguments.max_cells:
         print(f"FAIL {cells} placed cells, above the goal of {arguments.max_cells}")
         failures += 1

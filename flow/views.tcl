@@ -15,6 +15,9 @@ if {$view in {slow typical fast}} {
 read_db $results_dir/6_final.odb
 source $rc_tcl
 
+# Constraints that a release adds to the shared ones, one file a mode (EXTRA_SDC)
+set extra_sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : ""}]
+
 switch -- $view {
     abstract {
         # Each occupied layer comes out blocked over the whole die, notch and
@@ -26,6 +29,9 @@ switch -- $view {
         read_spef $views_dir/$design.spef
         set ::clock_tree_built 1
         read_sdc constraints/${design}_$view.sdc
+        foreach sdc [lsearch -all -inline $extra_sdc *_$view.sdc] {
+            read_sdc $sdc
+        }
         write_sdc $views_dir/${design}_$view.sdc
     }
     slow - typical - fast {
@@ -35,6 +41,11 @@ switch -- $view {
         set stream [open constraints/${design}_func.sdc]
         set lines [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell\s}]
         close $stream
+        foreach sdc [lsearch -all -inline $extra_sdc *_func.sdc] {
+            set stream [open $sdc]
+            lappend lines {*}[split [read $stream] "\n"]
+            close $stream
+        }
         set model_sdc $views_dir/${design}_func_model.sdc
         set stream [open $model_sdc w]
         puts $stream [join $lines "\n"]

@@ -1,4 +1,4 @@
-include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml"]
+include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml", "signoff/modes.toml"]
 design = "releases/1.0/design.json"
 
 # Release 1.0, as routed by the flow

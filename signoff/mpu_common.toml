@@ -33,14 +33,6 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mpu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mpu_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

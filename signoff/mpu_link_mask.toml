@@ -1,4 +1,4 @@
-include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml"]
+include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml", "signoff/modes.toml"]
 
 # Release 1.2: release 1.1 with the per-link mask register LINK_MASK, added by
 # the all-layer ECO eco/link_mask.tcl. The design is the patched copy that make

@@ -1,4 +1,4 @@
-include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml"]
+include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml", "signoff/modes.toml"]
 
 # Release 2.1: release 2.0 with each clock root beside its clock pin, built by
 # the flow from the RTL of rtl/ with release 1.2's bench (make lp21); frozen

@@ -1,4 +1,4 @@
-include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml"]
+include = ["signoff/mpu.limits.toml", "signoff/bumps.toml", "signoff/mpu_common.toml", "signoff/modes.toml"]
 design = "releases/1.0/design.json"
 
 # Release 1.1: release 1.0 with the link pins carried out to the notch edges by
