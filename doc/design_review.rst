@@ -748,3 +748,122 @@ levels above their leaf, and scan shift, where no chain crosses the two domains.
      - The claim that placement is release 2.0's had no checksum behind it.
      - ``make place-same-lp21`` compares the two placed DEFs in ``make signoff``.
      - Release run: the same file, sha256 8167a798....
+
+Review of the configuration reset ECO
+-------------------------------------
+
+Release 2.2 keeps ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK`` through a core
+reset, resets them from a synchronizer of ``ahb_hresetn`` in the ``clk_core`` domain,
+and reads revision 1 in ``INFO``, all wired from release 2.0's spare cells on release
+2.1's database. A reviewer who had only the requirements, the specification patch,
+the RTL patch and the plan of the ECO with its netlist difference reviewed them
+before the mapping. The reviewer timed the new input in OpenSTA on a small case and
+simulated two power-up orders on the patched RTL. Checked and found sound in the
+same review: the synchronizer's timing against the specification (reset at every
+edge from G+2 to R+1), the bypass logic, the chain's inversion parity, the 35
+registers and their 43 reset pins, the shared NAND2 that stays with the timer's
+depth, the INFO decode, the timer's own depth copy after a core reset, depth, mask,
+window and weight changes by a reset acting as writes, and the bridge after a fabric
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 27 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by, result
+   * - R9-1
+     - high
+     - ``ahb_hresetn`` carries an input delay of 1600 ps (2000 ps in shift mode)
+       against ``ahb_hclk``, so its new path into the first stage falls under the
+       712.7 ps bound from ``ahb_hclk`` to ``clk_core`` and misses it by 914 ps.
+       In shift mode the bypass reaches the 35 registers the same way.
+     - ``constraints/mpu_config_keep_func.sdc`` and ``_shift.sdc`` bound the paths
+       from the port at one core period after its input delay, with hold set
+       aside, and are read for release 2.2 alone (its sign-off modes, the ECO and
+       its views).
+     - Sign-off ``constrained`` and ``slack`` in both modes.
+   * - R9-2
+     - high
+     - The new crossing into the synchronizer was not declared for sign-off.
+     - A ``[[crossing]]`` of scheme reset from ``ahb_hresetn`` to the first stage,
+       by its output net ``config_reset_sync.stage1_n``, in release 2.2's
+       configuration alone.
+     - Sign-off ``crossings``.
+   * - R9-3
+     - high
+     - A fabric reset while ``clk_core`` is still stopped, then a core reset and a
+       lock, leaves the four registers unknown (simulated: ``prim_valid`` unknown
+       in 24 cycles). A core reset released first lets the timer lock with random
+       settings.
+     - The specification requires the fabric reset to meet its rule before
+       ``rst_core_n`` is released, so both resets are held from power-on until both
+       clocks run, and the integration notes repeat it.
+     - The bench's ``config_keep`` run starts with that power-up order; the
+       four-state reset check applies both resets with both clocks running.
+   * - R9-4
+     - high
+     - The scan shift check counted no spare flop, so the chains would hold two
+       flops more than it expects.
+     - ``tools/scan_shift.sh`` counts a spare flop once its clock has left the
+       cluster's tie cell.
+     - ``make scan-check-ck``: 16 chains, 14,069 flops, chain 8 two longer.
+   * - R9-5
+     - medium
+     - ``doc/integration.rst`` still said that ``ahb_hresetn`` has no synchronizer,
+       that the resets need no order and that a core reset clears ``LINK_MASK``.
+       The specification said metal-only releases keep their timing views, but
+       release 2.2's models gain the new bound.
+     - The integration notes have a section on release 2.2. The specification
+       promises outline and pins only.
+     - ``make views-timing-ck`` on release 2.2's views.
+   * - R9-6
+     - medium
+     - The new reset fans out over about 105 um from x1 and x2 spares, where the
+       old tree had sized buffers, and may be tight at SS.
+     - The AOI21 drives an inverter and a buffer only, and each group of loads has
+       a BUFx2 of its own.
+     - The ECO's timing of the changed paths and sign-off ``slack``.
+   * - R9-7
+     - medium
+     - The two new chain hops sit on one leaf, and no spare buffer is left in
+       cluster r1_c2 for a hold repair.
+     - None needed unless a hold miss shows. Cluster r2_c1 and r1_c1 keep both
+       their buffers.
+     - The ECO's hold at FF on the new SI pins and sign-off ``slack`` in shift
+       mode.
+   * - R9-8
+     - low
+     - A write that a second fabric reset cuts off while the core half is still
+       busy with an older access can land at the fifth ``clk_core`` edge, not the
+       fourth. "Well after R+1" gave no number. A reset that ``ahb_hclk`` samples
+       low at one edge alone may release too early.
+     - The specification states the outcome, gives five edges and about 20 edges
+       after R+1, and asks for a reset sampled low at two edges or more.
+     - The bench's ``config_keep`` run cuts three configuration writes with a
+       fabric reset. That a write cannot beat the reset through R+1 is not
+       testable from the ports with this bridge (``doc/verification.rst``).
+   * - R9-9
+     - low
+     - A fabric reset while ``clk_core`` is stopped does set the registers if the
+       clock stops after G+1. The scan test paragraph was unclear.
+     - The specification says only a reset that meets the rule is sure to set
+       them, and a scan test is followed by both resets as at power-up.
+     - Not testable in the bench, which cannot stop ``clk_core``.
+   * - R9-10
+     - high
+     - The bench, model and faults were not yet patched, and the ``[frozen]``
+       table was missing.
+     - Patched model, 12 runs with six from ``tests/cases/config_keep``, four
+       planted faults, and the frozen table with ``base_layers``.
+     - Sign-off ``bench``, ``mutants``, ``faults``, ``frozen``.
+   * - R9-11
+     - medium
+     - The netlist difference rested on tracing and random simulation, and the
+       plan's count of tree nets (95) was out of date (116).
+     - Sign-off ``equiv`` compares the final netlist with the synthesis of the
+       patched RTL, and ``rtl`` with the RTL.
+     - Sign-off ``equiv`` and ``rtl``.
