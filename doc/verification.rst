@@ -543,3 +543,83 @@ buffer within ``clock_root_reach``. ``make clock-root-case`` runs that check
 (``tests/cases/clock_root/release20.tcl``) on release 2.0's final database with
 release 2.1's reach, and it must fail on the ``clk_core`` root, 83.4 um from its
 pin. It did so in development. It is not a step of ``make signoff``.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK`` through a core
+reset, resets them from a synchronizer of ``ahb_hresetn`` and reads revision 1 in
+``INFO`` (``interface.rst``, "Resets"). Its RTL, bench and model are patches in
+``eco/config_keep``, applied to a copy of ``rtl/`` with release 1.2's bench and
+model (``make config-keep-source``), so the locked bench of releases 1.2 to 2.1
+stays as it is. The copy's model takes the four registers as unknown until the
+first fabric reset, applies the reset values in cycles G+2 to R+1 (G to R-1 in scan
+mode) as writes that a header or phase 0 of that cycle already sees, and drops
+writes that land in those cycles. Its unit tests grew from 22 to 31.
+
+The bench has twelve runs, the most that sign-off takes. Six of them read their
+cases from ``tests/cases/config_keep``, written by the patched generator
+(``python3 build/mpu_config_keep/source/model/gen_cases.py --cases
+tests/cases/config_keep core_reset fabric_reset ahb reset_race link_mask
+config_keep``): ``core_reset``, ``reset_race`` and ``link_mask``, whose masks now
+survive a core reset, ``ahb``, which reads revision 1, ``fabric_reset``, whose
+resets now start in a set cycle, and the new run ``config_keep``. The other six are
+release 1.2's cases byte for byte. The cases of the specification are sections of
+those runs:
+
+.. list-table:: Release 2.2's cases in the bench
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Run and what it checks
+   * - Power-up with both resets
+     - ``config_keep``: the core reset released well after the fabric reset, the
+       reset values read back, the configuration written before the first lock.
+       Every run starts from both resets.
+   * - A core reset keeps all four registers
+     - ``config_keep``: after a core reset in mid traffic the registers read back,
+       releases run at depth 5 with the narrow window, and masked links stay
+       dropped. ``core_reset`` and ``link_mask`` check the same with their own
+       traffic.
+   * - A fabric reset clears them
+     - ``config_keep`` and ``fabric_reset``: reset values read back after it
+   * - A fabric reset alone while locked
+     - ``config_keep``: the timer stays locked, depth 5 returns to 2 with 16
+       suppressed releases, the next list takes the reset window, and of the
+       masked headers at G to G+3 the first two are dropped (the mask clears at
+       G+2)
+   * - A fabric reset with a write in flight
+     - ``config_keep``: three writes cut at three distances from their address
+       phase, each cleared
+   * - A fabric reset inside a core reset
+     - ``config_keep``
+   * - Scan mode
+     - ``config_keep``: with ``scan_mode`` high the mask clears at G, so of the
+       masked headers at G-1 to G+1 only the first is dropped
+   * - ``INFO`` reads revision 1
+     - ``ahb`` and ``config_keep``
+
+Planted faults, each a patch of the copy listed in ``signoff/config_keep_faults.toml``
+and caught by the bench: a core reset that still clears the mask
+(``mask_core_reset.patch``, caught by ``link_mask``), registers reset straight from the
+port (``sync_bypassed.patch``) or from one flop (``sync_one_flop.patch``), both caught
+by ``config_keep``, and ``INFO`` bit 16 stuck at 0 (``revision_zero.patch``, caught by
+``ahb``). ``make ck-bench`` runs the model tests and sign-off's lock, design, bench,
+mutants and faults on the copy, and it is a step of ``make ci``.
+
+Known weakness: that the four registers hold their reset values until R+1 cannot be
+tested from the ports. With this bridge a configuration write that a fabric reset cuts
+off reaches the core at G or G+1, before the reset takes hold at G+2, so no run makes
+a write land between G+2 and R+1. A hand-made change that let a write beat the reset
+passed all twelve runs, while three other hand-made changes to the new logic were
+caught. A fabric reset while ``clk_core`` is stopped is not simulated either, since
+the bench cannot stop ``clk_core``.
+
+The layout is release 2.1's final database with the change wired from spare cells
+(``eco/config_keep.tcl``, ``runs/2026-12-21_release22.rst``). Sign-off's ``equiv``
+compares its netlist with the synthesis of the patched RTL, and ``rtl`` with the RTL
+itself, ``frozen`` holds it to release 2.1's cells and places, and ``make
+mask-compare-ck`` compares the masks with release 2.1's. ``make scan-check-ck`` and
+``make reset-check-ck`` run the scan shift and the four-state reset check on it, the
+latter on the patched RTL and on the final netlist.

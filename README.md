@@ -287,7 +287,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence, and for release 2.1 the bench with mutants and the flow through detailed routing |
+| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence, for release 2.1 the bench with mutants and the flow through detailed routing, and for release 2.2 the patched model, bench, mutants and planted faults |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
@@ -301,12 +301,17 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make place-same-lp21` | release 2.1's placed DEF compared with release 2.0's, which must be the same file |
 | `make clock-root-case` | release 2.0's final database under release 2.1's clock root check, which it must fail (outside `make signoff`) |
 | `make clock-report-lp`, `make clock-report-lp21` | clock latency by kind of pin, and the load and edge at each clock pin, at SS, TT and FF from the hand-off netlist and SPEF |
-| `make signoff` | release 2.1: releases 1.0 to 2.0 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, release 2.1, its full sign-off run and the project's own checks |
+| `make signoff` | release 2.2: releases 1.0 to 2.1 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, release 2.2's ECO, its full sign-off run, the mask comparison and the project's own checks |
+| `make config-keep-source`, `make config-keep-synth` | release 2.2: `rtl/` with release 1.2's bench and model and the patches of `eco/config_keep` applied to a copy in `build/mpu_config_keep/source/`, and its synthesis with release 2.0's script, the ECO's reference netlist |
+| `make config-keep-eco` | release 2.2: the metal-only ECO on release 2.1's final database, with its GDS, views and picture, into `build/mpu_config_keep/` |
+| `make ck-bench` | release 2.2's model tests, bench, mutants and planted faults (a step of `make ci`) |
+| `make mask-compare-ck`, `make mask-compare-case` | release 2.2's GDS against release 2.1's layer by layer, which may differ on M2 to M7 and V1 to V6 alone, and release 2.0's against release 2.1's, which must fail |
+| `make equiv-ck`, `scan-check-ck`, `reset-check-ck`, `lef-check-ck`, `views-timing-ck`, `gate-timing-ck`, `floorplan-check-ck`, `flow-gate-ck`, `vt-check-ck`, `cell-count-ck`, `clock-root-ck`, `clock-report-ck` | the project's checks and reports on release 2.2, as for release 2.1; `cell-count-ck` also counts the spare cells that the ECO took and the pool left in each cluster |
 | `make gate-timing-lp21`, `make gate-timing-case` | the clock gates' enables in both modes and `scan_en` at the shift clock, at SS and FF, and a late scan enable that must fail |
 | `make cell-count-lp21`, `make cell-count-case` | placed cells, hold repair cells, spares and utilization of the respin against its goals, and faulty DEFs that must fail |
 | `make abstract-same-case` | release 1.0's abstract, which must fail the comparison with release 1.2's that `make lef-check-lp21` makes |
 | `make power-plan`, `make power-plan-case` | the power plan's tables from release 1.2's sign-off power run and workload (doc/power.rst), and a cut power run that must stop it (outside CI) |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-2.0` | the sign-off runs of releases 1.0, 1.1, 1.2 and 2.0 with their own checks, as they were released |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-2.0`, `make signoff-2.1` | the sign-off runs of releases 1.0, 1.1, 1.2, 2.0 and 2.1 with their own checks, as they were released |
 | `make model` | the Murphi models of the alignment buffer (outside CI) |
 | `make eco-case` | the ECO stage on a routed copy with setup, hold and slew faults put in (outside CI) |
 | `make views-timing`, `make views-timing-eco`, `make views-timing-lm`, `make views-timing-lp`, `make views-timing-lp21`, `make views-timing-cases` | the hand-off netlist, SPEF, SDCs and Liberty models of release 1.0, 1.1, 1.2, 2.0 or 2.1 timed in OpenSTA against the whole sign-off run of that layout, and the bad inputs that this comparison must refuse (outside CI) |
