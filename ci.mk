@@ -278,6 +278,10 @@ lef-check-bad: lef-cases
 	[ $$status -eq 0 ] && echo "PASS lef-check rejects every faulty case" || echo "FAIL lef-check-bad"; \
 	exit $$status
 
+# CHIP_EXTRA_SDC names chip constraints that a release adds, one file a mode
+# (PREFIX_func.sdc, PREFIX_shift.sdc).
+CHIP_EXTRA_SDC ?=
+
 # Hand-off views timed alone in OpenSTA against the whole sign-off run, outside
 # CI: the netlist with its SPEF and each mode's SDC, and each corner's timing
 # model in a chip-level view of its ports
@@ -303,11 +307,13 @@ $(VIEWS_TIMING)/$(DESIGN)_chip.v: $(VIEWS)/$(DESIGN).lef checks/chip_wrapper.py
 
 # The model's session takes the reference registers' arrivals from the flat one
 $(VIEWS_TIMING)/model_%.txt: $(VIEWS_TIMING)/views_%.txt $(VIEW_FILES) $(VIEWS_TIMING)/$(DESIGN)_chip.v \
-		checks/model_timing.tcl checks/chip_func.sdc checks/chip_shift.sdc
+		checks/model_timing.tcl checks/chip_func.sdc checks/chip_shift.sdc \
+		$(foreach extra,$(CHIP_EXTRA_SDC),$(extra)_func.sdc $(extra)_shift.sdc)
 	rm -f $@
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEW_MODEL=$(VIEWS)/$(DESIGN)_$(word 2,$(subst _, ,$*)).lib CHIP_WRAPPER=$(VIEWS_TIMING)/$(DESIGN)_chip.v \
-		CHIP_SDC=checks/chip_$(word 1,$(subst _, ,$*)).sdc REFERENCE_RESULTS=$(VIEWS_TIMING)/views_$*.txt \
+		CHIP_SDC="checks/chip_$(word 1,$(subst _, ,$*)).sdc $(foreach extra,$(CHIP_EXTRA_SDC),$(extra)_$(word 1,$(subst _, ,$*)).sdc)" \
+		REFERENCE_RESULTS=$(VIEWS_TIMING)/views_$*.txt \
 		$(STA_RUN) checks/model_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	grep '^model: ' $@.log > $@
 
@@ -492,7 +498,7 @@ full-signoff-ck: config-keep-eco
 	$(SIGNOFF) run $(CK_CONFIG) $(CK_SIGNOFF_FLAGS)
 
 views-timing-ck: config-keep-eco
-	$(CK_INNER) SIGNOFF_RESULTS=$(CK_SIGNOFF_RESULTS) views-timing
+	$(CK_INNER) SIGNOFF_RESULTS=$(CK_SIGNOFF_RESULTS) CHIP_EXTRA_SDC=checks/chip_config_keep views-timing
 
 gate-timing-ck: config-keep-eco
 	$(CK_INNER) gate-timing

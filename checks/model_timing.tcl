@@ -31,7 +31,10 @@ foreach file $lib($corner,L) {
 read_liberty $model
 read_verilog $::env(CHIP_WRAPPER)
 link_design mpu_chip
-read_sdc $::env(CHIP_SDC)
+# The chip's constraints, and those that a release adds
+foreach sdc $::env(CHIP_SDC) {
+    read_sdc $sdc
+}
 
 # Worst slack into the block's inputs and out of its outputs, per port clock
 # The chip's launching and capturing clocks stand for the block clock of the
@@ -55,6 +58,12 @@ proc report_port_paths {mode corner direction check} {
         }
         set name [regsub {_(launch|capture)$} [get_name $clock] ""]
         if {[dict exists $worst $name]} {
+            continue
+        }
+
+        # Crossings into the other clock are left out, as in the flat session
+        set far [get_property $path [expr {$side eq "startpoint" ? "endpoint_clock" : "startpoint_clock"}]]
+        if {$far ni {"" NULL} && [regsub {_(launch|capture)$} [get_name $far] ""] ne $name} {
             continue
         }
         dict set worst $name [list [get_property $path slack] \

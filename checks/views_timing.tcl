@@ -120,6 +120,14 @@ proc report_port_paths {mode corner direction check} {
         if {$clock in {"" NULL} || [dict exists $worst [get_name $clock]]} {
             continue
         }
+
+        # A port path into the other clock is a crossing under set_max_delay
+        # -ignore_clock_latency, which a model's arcs cannot carry, so only
+        # paths within the port's own clock are compared
+        set far [get_property $path [expr {$side eq "startpoint" ? "endpoint_clock" : "startpoint_clock"}]]
+        if {$far ni {"" NULL} && [get_name $far] ne [get_name $clock]} {
+            continue
+        }
         dict set worst [get_name $clock] [list [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
