@@ -199,10 +199,10 @@ lef-notch: $(ABSTRACT) $(RECEIVER) checks/abstract_notch.tcl checks/notch_route.
 	grep -qs '^PASS' $(LEF_CHECK)/$(router)/wiring.log || status=1; ) \
 	exit $$status
 
-# The README's picture is a small copy of the final one of release 2.1
+# The README's picture is a small copy of the final one of release 2.2
 IMAGE ?= magick
-doc/layout.png: lp21
-	$(IMAGE) $(LP21_BUILD)/6_final.png -resize 900x -colors 96 -strip $@
+doc/layout.png: config-keep-eco
+	$(IMAGE) $(CK_BUILD)/6_final.png -resize 900x -colors 96 -strip $@
 
 # Pictures come from the open viewer, since the layout tool draws none
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
