@@ -102,10 +102,13 @@ def main():
     # A layer that may change is taken as changed wherever such placements
     # touch it. On any other layer, the merged shapes are compared inside the
     # boxes of those placements, since a via's pad can lie within a cell's pin.
+    # A cell other than a via placed anew changes its layers outright.
     reasons = {}
     for key, cells in sorted(holders.items()):
-        if names_by_layer.get(key) in args.may_change:
-            reasons.setdefault(key, []).extend(f"{moved[name]} placements of {name}" for name in cells)
+        cells_placed = [name for name in cells if not name.startswith("VIA")]
+        if names_by_layer.get(key) in args.may_change or cells_placed:
+            reasons.setdefault(key, []).extend(f"{moved[name]} placements of {name}"
+                                               for name in (cells_placed or cells)[:3])
             continue
         windows = [box for name in cells for box in boxes[name]]
         clipped = []
