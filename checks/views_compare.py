@@ -39,6 +39,8 @@ def read_results(path, prefix):
                 figures[tuple(words[:4])] = (float(words[4]), float(words[5]))
             elif kind in ("loaded_nets_without_parasitics", "clock_gate_arcs"):
                 figures[tuple(words[:3])] = int(words[3])
+            elif kind == "crossing" and words[3] in DIRECTIONS and len(words) == 6:
+                figures[tuple(words[:6])] = True
             else:
                 raise ValueError(kind)
         except (IndexError, ValueError):
@@ -61,8 +63,12 @@ def port_clocks(sdc):
     return ports
 
 
-def signoff_port_slack(tsv, ports):
-    """Worst slack in ps of sign-off's rows that start at an input or end at an output."""
+def signoff_port_slack(tsv, ports, crossings=()):
+    """Worst slack in ps of sign-off's rows that start at an input or end at an output.
+
+    Rows of a port path into the other clock domain, which the flat session
+    names as crossings, are left out, as the flat and model sessions leave them.
+    """
     if not tsv.exists():
         raise Missing(f"{tsv} is missing")
     worst = {}
@@ -75,6 +81,8 @@ def signoff_port_slack(tsv, ports):
         if len(fields) != 7 or fields[1] not in ("max", "min"):
             raise Missing(f"unparsed slack row in {tsv}: {line}")
         check = "setup" if fields[1] == "max" else "hold"
+        if (fields[6], fields[5]) in crossings:
+            continue
         try:
             slack = float(fields[4]) * 1000.0
         except ValueError:
@@ -206,7 +214,9 @@ def main():
         for mode in MODES:
             try:
                 ports = port_clocks(views / f"mpu_{mode}.sdc")
-                signoff = signoff_port_slack(Path(arguments.timing) / mode / CORNERS[corner] / "sta.tsv", ports)
+                crossings = {(key[4], key[5]) for key in flat if key[:3] == (mode, corner, "crossing")}
+                signoff = signoff_port_slack(Path(arguments.timing) / mode / CORNERS[corner] / "sta.tsv", ports,
+                                             crossings)
                 model = read_results(results / f"model_{mode}_{corner}.txt", "model")
             except Missing as error:
                 failures.append(str(error))

@@ -126,6 +126,8 @@ proc report_port_paths {mode corner direction check} {
         # paths within the port's own clock are compared
         set far [get_property $path [expr {$side eq "startpoint" ? "endpoint_clock" : "startpoint_clock"}]]
         if {$far ni {"" NULL} && [get_name $far] ne [get_name $clock]} {
+            puts [format "views: %s %s crossing %s %s %s" $mode $corner $direction \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
             continue
         }
         dict set worst [get_name $clock] [list [get_property $path slack] \
