@@ -29,9 +29,107 @@ clock arrival, the power and the static drop. Release 1.1's views are still buil
 
 Release 2.0, the low-power respin, takes release 1.2's place with the same outline,
 pins and bump map and with new views. Release 2.1 is release 2.0 with a buffer
-beside each clock pin, and it is the release that ships. The next two sections
-give what changes for the chip, release 2.1's first, and the sections after them
-hold wherever these give no new figure.
+beside each clock pin. Release 2.2 is release 2.1 with the configuration kept
+through a core reset, made on the metal layers alone, and it is the release that
+ships. The next three sections give what changes for the chip, release 2.2's
+first, and the sections after them hold wherever these give no new figure.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK`` through a core
+reset. The fabric reset sets them instead, through a two-flop synchronizer on
+``clk_core`` with a ``scan_mode`` bypass, and ``INFO`` bits 23:16 read the revision
+code 1 (0 in every earlier release). A core reset therefore no longer obliges
+software to write the configuration again before ``link_bc0`` locks the timer. The
+change was wired from eleven spare cells of release 2.0 on release 2.1's database,
+so only the masks of M2 to M7 and V1 to V6 are made again. ``make
+config-keep-eco`` builds it into ``build/mpu_config_keep``. The figures of this
+section come from the release run of release 2.2 (``runs/2026-12-21_release22.rst``),
+and those that rest on the SRAMs' typical-only views or estimated powers are
+estimates.
+
+Resets the chip must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until a fabric reset that meets the rule below, the four registers hold unknown
+values, and a core reset does not set them. At power-up the chip must therefore
+hold both resets from power-on until both clocks run, and release ``ahb_hresetn``
+no earlier than five ``clk_core`` edges after ``clk_core`` starts and no later than
+``rst_core_n``. A core reset released first would let the timer lock with unknown
+settings. Every fabric reset must be sampled low at two ``ahb_hclk`` edges or more,
+with ``clk_core`` running, so that a configuration write that it cuts off is
+cleared with the rest. After a fabric reset that does not meet this, for example
+one while ``clk_core`` is stopped, software writes the four registers. After a scan
+test both resets are applied as at power-up. Later core resets keep the
+configuration, so software writes it only after a fabric reset, which now also
+clears the mask. The edges are in ``interface.rst``, section "Resets".
+
+Software tells release 2.2 from earlier ones by ``INFO`` bits 23:16. A driver that
+rewrote the configuration after every core reset still works, since the writes only
+repeat the values.
+
+What stays and what is new
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against release 2.1
+   * - Outline, notch, pins, pin order, supply pins, bump map
+     - The same (sign-off's frozen check: 0 changes of ports, pins, pin order and
+       outline, the same cells in the same places)
+   * - LEF abstract
+     - The same file as releases 1.2, 2.0 and 2.1 (sha256 c91f18ac...)
+   * - GDS
+     - New masks M2 to M7 and V1 to V6 alone; every other layer the same
+       (``make mask-compare-ck``)
+   * - Netlist, SPEF, Liberty models, SDC
+     - New. The SDCs of release 2.2 add one bound, from ``ahb_hresetn`` into
+       ``clk_core`` (``constraints/mpu_config_keep_func.sdc`` and ``_shift.sdc``)
+   * - Clock latency to balance against
+     - Within 0.1 ps of release 2.1 at SS, TT and FF for both clocks
+       (``clk_core`` 280.7, 212.6, 174.1 ps; ``ahb_hclk`` 98.9, 75.5, 62.1 ps), with
+       the same pin loads and edges
+   * - Port registers around the mean, setup, hold, power, drop
+     - See the table below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 2.1
+     - Release 2.2
+   * - Setup at SS, hold at FF (ps)
+     - +57.8, +5.6
+     - +57.8, +5.6
+   * - ``clk_core`` port registers around the mean at SS (ps)
+     - 23.3
+     - 23.3
+   * - Power at the workload (mW, estimate)
+     - 96.63
+     - 96.63
+   * - Static drop, VSS (estimate)
+     - 1.45%
+     - 1.45%
+
+The sign-off run of release 2.2 stays open on one item: the new bound from
+``ahb_hresetn`` into ``clk_core`` counts from the port's fabric input delay of
+1.6 ns (2.0 ns in shift), so it is 2.3127 ns and over the one-period limit on
+bounds. It is met with 537 ps to spare at the first stage at SS
+(``signoff/pending``).
+
+The chip must give that path the same bound as the block's constraints
+(``checks/chip_config_keep_func.sdc`` and ``_shift.sdc`` show it at the chip). The
+Liberty models carry it as a setup arc of ``ahb_hresetn`` against ``clk_core``, and
+since the bound ignores clock latency while the arc counts it, the model reads
++822 ps at SS where the flat netlist gives +442 ps. The models are written in
+``func``, so they also lack the scan bypass from ``ahb_hresetn`` to the four
+registers in ``shift`` (+101 ps flat at SS). The views timing check therefore
+compares each port's paths within its own clock only, and this path stands on the
+flat netlist and sign-off. Every other port path of the models fits as in release
+2.1.
 
 Release 2.1
 -----------
@@ -861,17 +959,21 @@ Resets
      - Low for two ``clk_core`` periods, with ``clk_core`` running
    * - ``ahb_hresetn``
      - No synchronizer. Synchronous reset of the slave and the fabric half of the
-       bridge.
+       bridge. From release 2.2 also a two-flop synchronizer on ``clk_core`` for
+       ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK``.
      - Both synchronous to ``ahb_hclk``, within the 1.6 ns input budget
-     - One ``ahb_hclk`` edge, with ``ahb_hclk`` running
+     - One ``ahb_hclk`` edge, with ``ahb_hclk`` running. From release 2.2 two
+       edges, with ``clk_core`` running too, and released no later than
+       ``rst_core_n`` at power-up
 
 Both clocks must run while their resets are asserted, because the registers reset
 synchronously. The two flops of the core-in-reset flag are the only ones with an
 asynchronous set. A system that asserts ``ahb_hresetn`` asynchronously, as AHB-Lite
 allows, must pass it through a reset synchronizer on ``ahb_hclk`` first.
 
-The two resets need no order. A core reset alone keeps the LUT contents, and a fabric
-reset alone leaves the core untouched. After ``rst_core_n`` rises, the first link words
+In releases 1.0 to 2.1 the two resets need no order. A core reset alone keeps the LUT
+contents, and a fabric reset alone leaves the core untouched. Release 2.2 needs the
+order of section "Release 2.2" at power-up. After ``rst_core_n`` rises, the first link words
 taken are those sampled two ``clk_core`` edges after the first edge that samples it
 high. A transfer whose address phase is sampled from the fifth ``ahb_hclk`` edge after
 the rise completes normally. Earlier transfers end with ERROR, as does every transfer
@@ -879,12 +981,13 @@ while the core is in reset, so software starts after those five edges or repeats
 access that ended with ERROR. The exact edges are in ``interface.rst``, section
 "Resets".
 
-A core reset also clears ``LINK_MASK`` (0x014, from release 1.2), so every link is
+In releases 1.2 to 2.1 a core reset also clears ``LINK_MASK`` (0x014), so every link is
 taken again. Software writes the mask again after a core reset and before ``link_bc0``
 locks the timer. No frame of a masked link gets through in the meantime, because link
 words are ignored while the timer is unlocked. A fabric reset leaves the mask as it
 was, but a mask write that a fabric reset cut short may still complete in the core, so
-software reads ``LINK_MASK`` back after a fabric reset. The register is specified in
+software reads ``LINK_MASK`` back after a fabric reset. In release 2.2 a core reset keeps
+the mask and a fabric reset clears it, together with the other three registers. The register is specified in
 ``interface.rst``, section "Link mask".
 
 Power

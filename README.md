@@ -13,17 +13,17 @@ Trigger, and sends out sixteen rank-sorted primitives per crossing. It runs at
 
 ## Targets and results
 
-Release 2.1 is commit cbabe5f. It is release 2.0, the low-power respin of release
-1.2, with each clock's root buffer beside its clock pin, so that the hand-off timing
-models fit the block again. Synthesis, floorplan and placement are release 2.0's
-byte for byte, and the clock trees and all that follows were built again. Every
-figure below comes from its release run
-([runs/2026-12-21_release21.rst](runs/2026-12-21_release21.rst)): `make signoff`
-from a clean checkout with an empty `build/`, which rebuilt releases 1.0 to 2.0 byte
-for byte, built release 2.1 and gave SIGNOFF PASS with every project check passing,
-then `signoff run signoff/mpu_lp21.toml --release`, which passed too. Paths through
-the SRAMs, the power and the drop rest on the SRAMs' typical-only views and the
-specification's estimated SRAM powers, so those figures are estimates.
+Release 2.2 is commit 376c6b8. It is release 2.1 with the configuration registers
+kept through a core reset and set by a synchronized fabric reset, and with a
+revision code in `INFO`, wired from spare cells on release 2.1's database so that
+only the metal and via masks change. Every figure below comes from its release run
+([runs/2026-12-21_release22.rst](runs/2026-12-21_release22.rst)): `make signoff`
+from a clean checkout with an empty `build/`, which rebuilt releases 1.0 to 2.1 byte
+for byte and built and checked release 2.2, then `signoff run
+signoff/mpu_config_keep.toml --release`. The sign-off run is SIGNOFF OPEN, not
+PASS, on one item (Status below). Paths through the SRAMs, the power and the drop
+rest on the SRAMs' typical-only views and the specification's estimated SRAM
+powers, so those figures are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -35,35 +35,45 @@ specification's estimated SRAM powers, so those figures are estimates.
 | Segments per crossing at full load (bench) | 128 | 128 |
 | Cancel-and-sort latency (bench) | 13 cycles | 12, also with links masked |
 | Power at the workload | at most 130 mW (release 2.0's goal) | 96.6 mW, from 155.9 mW in release 1.2 |
-| Placed cells (without fillers, taps, spares and SRAMs) | about 80,000; at most 82,000 (release 2.0's goal) | 81,458 cells and 20 SRAMs (`checks/cell_count.py`) |
+| Placed cells (without fillers, taps, spares and SRAMs) | about 80,000; at most 82,000 (release 2.0's goal) | 81,458 cells and 20 SRAMs (`checks/cell_count.py`), as in release 2.1 |
+| Spare cells that the ECO took | from the 195 of release 2.0 | 11 (2 SDFHx1, 3 BUFx2, 2 INVx2, NAND2x1, NOR2x1, AOI21x1, AO22x1); 171 left in 13 clusters |
 | Hold repair cells | at most 1,500 (release 2.0's goal) | 1,498 |
 | Utilization of the L | 56% | 55.2% (synthesized netlist and SRAMs); the final layout fills 61.45% without spares and 61.53% with them |
-| Outline, notch, ports, pins | release 1.2's | unchanged (frozen check: 0 changes of ports, pin order, pins, outline; abstract's 1,197 pins and notch obstructions equal to release 1.2's) |
+| Outline, notch, ports, pins | release 1.2's | unchanged (frozen check: 0 changes of ports, pin order, pins, outline; abstract the same file as releases 1.2 to 2.1) |
+| Metal-only change | no cell added, removed, resized or moved | 0 of each against release 2.1 (frozen `base_layers`); 39 nets routed again; masks M2 to M7 and V1 to V6 remade, every other layer the same (`make mask-compare-ck`) |
 | SLVT share of instances | at most 25% | 4.27% (`checks/vt_mix.py`; 1.19% in release 2.0) |
 | Static IR drop per rail | 3% | VDD 1.30% (9.1 mV), VSS 1.45% (10.2 mV) at 96.6 mW |
 | Shapes on M8, M9, V7, V8, or in the notch | none | none (GDS checks of `make lp21`) |
 | Router markers, DRC, LVS | none beyond a stock block's | 0; DRC and LVS pass |
-| Line and branch coverage | 90% | 100% and 99.6% |
+| Line and branch coverage | 90% | 100% and 100% (release 2.2's bench) |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 |
-| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 1.03 ps (3 ps allowed); Liberty models within 1.2 ps of sign-off (5 ps allowed) and 0.6 ps of the flat netlist (2 ps allowed), both clocks |
+| Hand-off views against sign-off | stated tolerance | netlist with SPEF and SDC within 1.22 ps (3 ps allowed); Liberty models within 1.38 ps of sign-off (5 ps allowed) and 0.57 ps of the flat netlist (2 ps allowed), both clocks, each port within its own clock (the crossing of `ahb_hresetn` into `clk_core` is timed flat only) |
 | Clock pin load | release 1.2's 3.55 fF | `clk_core` 2.46 fF, `ahb_hclk` 2.43 fF at SS (13.5 and 6.1 fF in release 2.0) |
 
 ## Status
 
-**Signed off.** The release run gives SIGNOFF PASS for the whole `signoff run` on
-release 2.1 (`signoff/mpu_lp21.toml`, with `--release` too), and every project check
-of `make signoff` passes on it: the abstract with the notch test by both routers and
-the comparison with release 1.2's abstract, the GDS checks, the views timing, the
-gate timing, floorplan, flow gate, equivalence, scan shift through every chain, reset
-on the RTL and the final netlist, Vt mix and the cell counts. Releases 1.0, 1.1, 1.2
-and 2.0 are rebuilt byte for byte as inputs (`runs/release_inputs.sha256`), and
-their own sign-off runs stay available as `make signoff-1.0`, `make signoff-1.1`,
-`make signoff-1.2` and `make signoff-2.0`. `signoff/pending` holds one row, for
-release 2.0 alone: its views timing still fails its 2 ps fit when `make
-signoff-2.0` rebuilds it as it was released.
+**Open on one sign-off item.** The release run gives SIGNOFF OPEN for the whole
+`signoff run` on release 2.2 (`signoff/mpu_config_keep.toml`): every check passes
+but the limit on `set_max_delay`. The new crossing of `ahb_hresetn` into `clk_core`
+is bounded at one core period after the port's 1.6 ns fabric input delay (2.3127 ns,
+2.7127 ns in shift), since the timer counts that delay into the bound, and the limit
+allows one period (0.7127 ns). The path meets its bound with 537 ps to spare. A false
+path leaves the crossing unbounded, and taking the port out of the fabric's input
+delays would drop its budget and hold check, so the row stands in `signoff/pending`.
+`--release` reports the same item. The project's own equivalence run of release 2.2
+(`make equiv-ck`) ends with no answer and is listed too; sign-off's `equiv` and `rtl`
+prove the netlist against the patched RTL's synthesis and the RTL. Every other step
+of `make signoff` passes: releases 1.0 to 2.1 rebuilt byte for byte as inputs
+(`runs/release_inputs.sha256`), the mask comparison and its bad case, the abstract
+with the notch test, views and gate timing, floorplan, flow gate, scan shift through
+every chain, reset on the patched RTL and the final netlist, Vt mix, cell counts and
+the clock roots. The sign-off runs of earlier releases stay available as `make
+signoff-1.0` to `make signoff-2.1`; release 2.0's views timing miss stays listed.
 
-The sources are laid out by release. `rtl/` and `design.json` hold the RTL that
-ships, release 2.0's and 2.1's, as plain files. `releases/1.0/` holds release 1.0's
+The sources are laid out by release. `rtl/` and `design.json` hold the RTL of
+releases 2.0 and 2.1 as plain files, and `eco/config_keep` patches it, with release
+1.2's bench and model, into release 2.2's copy under `build/mpu_config_keep/source`
+(`make config-keep-source`). `releases/1.0/` holds release 1.0's
 RTL and design file, from which releases 1.0, 1.1 and 1.2 are rebuilt. `tb/` and
 `model/` are release 1.0's bench and model; `eco/link_mask` patches them, with
 release 1.0's RTL, into release 1.2's copy under `build/mpu_link_mask/source` (`make
@@ -73,9 +83,12 @@ measures, `flow/settings_lp21.tcl` adds release 2.1's root buffers on top, and
 `tools/synth_lp.tcl` is the synthesis of both.
 
 Closed:
-- RTL of every unit at full size, with the reference model, the bench (11 runs with
-  the mask's) and the Murphi models of the alignment buffer. Coverage, mutants,
-  gate-level simulation, equivalence and the RTL check pass on the respin's RTL.
+- RTL of every unit at full size, with the reference model, the bench (12 runs in
+  release 2.2, with the mask's and the configuration's) and the Murphi models of the
+  alignment buffer. Coverage, mutants, planted faults, gate-level simulation, sign-off
+  equivalence and the RTL check pass on release 2.2's RTL.
+- Release 2.2's change on the metal layers alone: no cell added, removed, resized or
+  moved, and every mask below M2 and V1 the same as release 2.1's.
 - Layout from synthesis to GDS on M1 to M7 with no router marker. Setup and hold are
   met at SS, TT and FF in `func` and `shift`, DRC and LVS pass, and there is no
   shape above M7.
@@ -88,13 +101,58 @@ Closed:
 Open:
 - SRAM timing and power rest on typical-only views and the specification's estimated
   macro powers.
-- 12 of 44,302 compare points of the RTL check (the event counters) rest on random
+- 13 of 44,308 compare points of the RTL check (the event counters) rest on random
   cycles rather than a proof.
+- The bound of `ahb_hresetn` into `clk_core` over the one-period limit, and the
+  project's equivalence run of release 2.2 without an answer (Status).
 - Synthesis gates 6 of the 21 register groups that the power plan found worth a gate;
   the others have a synchronous clear or 4-bit enables, or the hold cost was too
   high (doc/power.rst). The power target is met without them.
 - Hold repair cells stand 2 under their goal of 1,500. The count moves by about 7%
   when the clock latencies move, even with the placement fixed.
+
+## Release 2.2
+
+Commit 376c6b8. Verdict: SIGNOFF OPEN on one item, the bound of `ahb_hresetn` into
+`clk_core` (Status); `make signoff` all steps but `equiv-ck`
+([runs/2026-12-21_release22.rst](runs/2026-12-21_release22.rst)).
+
+What changed, and why:
+- Configuration through a core reset. Since release 1.2 a core reset cleared
+  `DEPTH`, `WINDOW`, `WEIGHT` and `LINK_MASK`, so after every core reset software
+  had to write them again before `link_bc0` locked the timer, or a masked, noisy link
+  flooded the alignment buffers and error counters. Now a core reset keeps them, and
+  the fabric reset sets them through a two-flop synchronizer of its own on
+  `clk_core` with a `scan_mode` bypass (doc/interface.rst, "Resets"). The chip must
+  keep the new power-up order: both resets held until both clocks run, the fabric
+  reset released no later than the core reset (doc/integration.rst, "Release 2.2").
+- Revision code. `INFO` bits 23:16 read 1, 0 in releases 1.0 to 2.1.
+- Metal only. The change is wired from eleven of release 2.0's spare cells and 43
+  moved reset pins on release 2.1's final database (`eco/config_keep.tcl`). No cell
+  moved, and only the masks of M2 to M7 and V1 to V6 are made again.
+
+| Figure | Release 2.1 | Release 2.2 |
+|---|---|---|
+| Setup SS, hold FF (ps) | +57.8, +5.6 | +57.8, +5.6 |
+| Worst changed path at SS setup, FF hold (ps, flow's timing) | | +45.0, +18.2 |
+| Power at the workload | 96.63 mW | 96.63 mW |
+| Static drop VDD, VSS | 1.30%, 1.45% | 1.30%, 1.45% |
+| Placed cells, hold repair cells | 81,458, 1,498 | 81,458, 1,498, and 11 spares taken |
+| Scan flops in the chains | 14,067 | 14,069 |
+| Clock latency `clk_core`, `ahb_hclk` at SS (ps) | 280.7, 98.9 | 280.7, 98.9 |
+
+Known limitations:
+- The bound of `ahb_hresetn` into `clk_core` is over the one-period limit (Status).
+- That the four registers hold their reset values until R+1 cannot be tested from
+  the ports, and a fabric reset while `clk_core` is stopped is not simulated
+  (doc/verification.rst, "Release 2.2").
+- The project's own equivalence run of release 2.2 gives no answer.
+- The Liberty models cannot carry the bound of `ahb_hresetn` into `clk_core`: their
+  setup arc reads +822 ps at SS against +442 ps flat, and they lack the scan bypass in
+  `shift`. The views timing check compares each port within its own clock, and the
+  chip must apply the bound itself (doc/integration.rst, "Release 2.2").
+- The release 1.2 limitation on the mask is closed for release 2.2: a core reset keeps
+  the mask. A fabric reset now clears it, so software writes it again after one.
 
 ## Release 2.1
 
@@ -216,7 +274,7 @@ Known limitations:
   open cuts that frame and counts `ERR_SOF` once, for the cut frame.
 - All 16 mask flops went into chain 10, which is now 947 flops long.
 - A core reset clears the mask, so software must write it again before `link_bc0`
-  locks the timer.
+  locks the timer. Closed in release 2.2, where a core reset keeps it.
 - The Liberty models read link input hold at FF as +11.9 ps, where sign-off gives
   +8.7 ps, within the 5 ps that the views are held to. The chip must keep each link
   net a direct connection, as doc/integration.rst asks.
