@@ -174,7 +174,18 @@ layers where the clock tree stage of release 2.1 placed new buffers.
 Sign-off and checks
 -------------------
 
-Sign-off of ``signoff/mpu_config_keep.toml`` in the release run:
+The release run is one ``make signoff CK_SIGNOFF_FLAGS=--record`` in a clean clone
+of commit 376c6b8 with an empty ``build/``, then ``signoff run
+signoff/mpu_config_keep.toml --release`` (started beside the last steps, with its own
+output folder). ``make release-inputs`` found the final DEFs and netlists of
+releases 1.0 to 2.1 equal to their checksums, and release 2.2's final DEF and netlist
+came out as in development (sha256 e1a0dea9... and 70ac7ed3...). ``make signoff``
+took 133.9 min and 13.4 GB at most, with 21 of 22 steps passed and ``equiv-ck``
+failed (below). ``--release`` gave SIGNOFF FAIL on the same ``sdc`` item, since a
+release run counts no pending row, with 30 checks passed and the record 20 of 20
+(47.2 min). Sign-off of
+``signoff/mpu_config_keep.toml`` in the release run (SIGNOFF OPEN, 29 passed, open:
+sdc):
 
 .. code-block:: text
 
@@ -250,7 +261,7 @@ What stays open or went unchecked
 ---------------------------------
 
 - The bound of ``ahb_hresetn`` into ``clk_core`` (above), listed in
-  ``signoff/pending``. With it the run is SIGNOFF OPEN, and ``--release`` reports
+  ``signoff/pending``. With it the run is SIGNOFF OPEN, and ``--release`` fails on
   the same item.
 - The project's own equivalence run (``make equiv-ck``) ends with no answer: no
   relation found between the registers within its budget, also with a budget of

@@ -301,7 +301,7 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 12,454
    * - Release 2.2: ``make signoff`` from a clean checkout (releases 1.0 to 2.1 rebuilt byte for byte, the metal-only ECO on release 2.1's database, its sign-off, the mask comparison and the project's checks), then ``--release`` (`record <2026-12-21_release22.rst>`__)
      - 376c6b8
-     - sign-off, SIGNOFF OPEN on one pending item (the bound of ``ahb_hresetn`` into ``clk_core``); every step of ``make signoff`` but ``equiv-ck``, which is listed
+     - sign-off, SIGNOFF OPEN on one pending item (the bound of ``ahb_hresetn`` into ``clk_core``), on which ``--release`` fails; 21 of 22 steps of ``make signoff``, ``equiv-ck`` failed and listed
      - +57.8 (sign-off)
      - 0
      - +5.6 (sign-off)

@@ -17,6 +17,24 @@ mpu,setup_slack_ns,0.027381
 mpu,synth_cells,74237
 mpu,timed_endpoints,59665
 mpu,wire_length_um,704192
+mpu_config_keep,bench_cancel_sort_latency_cycles,12
+mpu_config_keep,bench_crossing_cycles,35
+mpu_config_keep,bench_segments_per_crossing,128
+mpu_config_keep,bench_traffic_begin_ns,4169
+mpu_config_keep,bench_traffic_end_ns,5428
+mpu_config_keep,cell_area_um2,12453.6
+mpu_config_keep,core_area_um2,38257.9
+mpu_config_keep,die_area_um2,39114.1
+mpu_config_keep,excepted_endpoints,6122
+mpu_config_keep,exceptions,20
+mpu_config_keep,hold_slack_ns,0.005595
+mpu_config_keep,max_delays_ns,5.7381
+mpu_config_keep,period_ns,0.7127
+mpu_config_keep,power_mw,96.6314
+mpu_config_keep,setup_slack_ns,0.057751
+mpu_config_keep,synth_cells,72603
+mpu_config_keep,timed_endpoints,59916
+mpu_config_keep,wire_length_um,676294
 mpu_link_mask,bench_cancel_sort_latency_cycles,12
 mpu_link_mask,bench_crossing_cycles,35
 mpu_link_mask,bench_segments_per_crossing,128

@@ -21,7 +21,7 @@ only the metal and via masks change. Every figure below comes from its release r
 from a clean checkout with an empty `build/`, which rebuilt releases 1.0 to 2.1 byte
 for byte and built and checked release 2.2, then `signoff run
 signoff/mpu_config_keep.toml --release`. The sign-off run is SIGNOFF OPEN, not
-PASS, on one item (Status below). Paths through the SRAMs, the power and the drop
+PASS, on one item, and `--release` fails on it (Status below). Paths through the SRAMs, the power and the drop
 rest on the SRAMs' typical-only views and the specification's estimated SRAM
 powers, so those figures are estimates.
 
@@ -53,14 +53,15 @@ powers, so those figures are estimates.
 ## Status
 
 **Open on one sign-off item.** The release run gives SIGNOFF OPEN for the whole
-`signoff run` on release 2.2 (`signoff/mpu_config_keep.toml`): every check passes
-but the limit on `set_max_delay`. The new crossing of `ahb_hresetn` into `clk_core`
+`signoff run` on release 2.2 (`signoff/mpu_config_keep.toml`, 29 checks passed):
+every check passes but the limit on `set_max_delay`, and `--release`, which counts
+no pending row, fails on that item alone (record 20 of 20). The new crossing of `ahb_hresetn` into `clk_core`
 is bounded at one core period after the port's 1.6 ns fabric input delay (2.3127 ns,
 2.7127 ns in shift), since the timer counts that delay into the bound, and the limit
 allows one period (0.7127 ns). The path meets its bound with 537 ps to spare. A false
 path leaves the crossing unbounded, and taking the port out of the fabric's input
 delays would drop its budget and hold check, so the row stands in `signoff/pending`.
-`--release` reports the same item. The project's own equivalence run of release 2.2
+The project's own equivalence run of release 2.2
 (`make equiv-ck`) ends with no answer and is listed too; sign-off's `equiv` and `rtl`
 prove the netlist against the patched RTL's synthesis and the RTL. Every other step
 of `make signoff` passes: releases 1.0 to 2.1 rebuilt byte for byte as inputs
@@ -114,7 +115,8 @@ Open:
 ## Release 2.2
 
 Commit 376c6b8. Verdict: SIGNOFF OPEN on one item, the bound of `ahb_hresetn` into
-`clk_core` (Status); `make signoff` all steps but `equiv-ck`
+`clk_core`, and `--release` fails on it (Status); `make signoff` 21 of 22 steps, in
+133.9 min, with `equiv-ck` failed and listed
 ([runs/2026-12-21_release22.rst](runs/2026-12-21_release22.rst)).
 
 What changed, and why:
