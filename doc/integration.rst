@@ -57,11 +57,13 @@ values, and a core reset does not set them. At power-up the chip must therefore
 hold both resets from power-on until both clocks run, and release ``ahb_hresetn``
 no earlier than five ``clk_core`` edges after ``clk_core`` starts and no later than
 ``rst_core_n``. A core reset released first would let the timer lock with unknown
-settings. Every fabric reset must be sampled low at two ``ahb_hclk`` edges or more,
-with ``clk_core`` running, so that a configuration write that it cuts off is
-cleared with the rest. After a fabric reset that does not meet this, for example
-one while ``clk_core`` is stopped, software writes the four registers. After a scan
-test both resets are applied as at power-up. Later core resets keep the
+settings. A fabric reset sets the four registers, and clears a configuration write
+that it cuts off, when it is sampled low at two ``ahb_hclk`` edges or more with
+``clk_core`` running. A fabric reset sampled low at one edge alone, or one while
+``clk_core`` is stopped, is allowed, but software then writes the four registers.
+After one while ``clk_core`` is stopped, software starts no access until ``clk_core``
+has run again for at least four cycles, because the core half finishes a cut access
+only then. After a scan test both resets are applied as at power-up. Later core resets keep the
 configuration, so software writes it only after a fabric reset, which now also
 clears the mask. The edges are in ``interface.rst``, section "Resets".
 
@@ -963,10 +965,10 @@ Resets
        ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK``.
      - Both synchronous to ``ahb_hclk``, within the 1.6 ns input budget
      - One ``ahb_hclk`` edge, with ``ahb_hclk`` running. From release 2.2 two
-       edges, with ``clk_core`` running too, and released no later than
-       ``rst_core_n`` at power-up
+       edges with ``clk_core`` running too, for the four registers to be set, and
+       released no later than ``rst_core_n`` at power-up (section "Release 2.2")
 
-Both clocks must run while their resets are asserted, because the registers reset
+Each clock must run while its own reset is asserted, because the registers reset
 synchronously. The two flops of the core-in-reset flag are the only ones with an
 asynchronous set. A system that asserts ``ahb_hresetn`` asynchronously, as AHB-Lite
 allows, must pass it through a reset synchronizer on ``ahb_hclk`` first.

@@ -207,9 +207,10 @@ Once locked, a ``link_bc0`` in phase 0 of crossing 0 agrees and changes nothing.
 ``link_bc0`` at any other point is counted in ``ERR_BC0`` and ignored, unless the
 previous ``link_bc0`` disagreed at exactly the same crossing and phase. That second
 sighting relocks the timer to it and is not counted. A relock drops every frame in
-progress without a count, clears every slot and candidate list, discards every release
-whose lists are still open (two of them for a relock in phases 1 to 5), and suppresses
-16 releases. A header in the relock cycle
+progress without a count, including one whose CRC word is at the port in the relock
+cycle. It clears every slot and candidate list, discards every release whose lists
+are still open (two of them for a relock in phases 1 to 4; a relock in phase 5 keeps
+the release whose lists close at the end of that phase), and suppresses 16 releases. A header in the relock cycle
 itself belongs to the new crossing 0 and is kept. A missing ``link_bc0`` changes
 nothing.
 
@@ -361,7 +362,9 @@ The slave takes 32-bit transfers only. Addresses are byte addresses.
    * - 0x010
      - ``STATUS``
      - RO
-     - Bit 0 timer locked, bit 1 releases suppressed
+     - Bit 0 timer locked, bit 1 releases suppressed (high while unlocked, and from
+       a lock, relock or depth change until the phase 0 of the first release that
+       is not suppressed)
    * - 0x014
      - ``LINK_MASK``
      - RW
@@ -419,7 +422,7 @@ Requests that meet
        For a list that closes while the write is in flight, the order is free.
    * - LUT access or depth write while the timer is unlocked
      - The timer runs freely while unlocked, so both are served as when locked.
-   * - Relock between the list close and ``prim_valid``
+   * - Relock from phase 5, whose last edge closes the lists, up to ``prim_valid``
      - The primitives of that release still appear.
    * - Counter clear and increment in one cycle
      - The clear wins: the counter reads zero and the event is not counted.
@@ -523,8 +526,9 @@ first edge at which ``ahb_hresetn`` is sampled low, ``ahb_hreadyout`` is high an
 ``ahb_hresetn`` high is taken. It is forwarded to the core three cycles later, so that
 an acknowledge of an access from before the reset has left the synchronizer. A fabric reset alone
 leaves the rest of the core untouched: an access already captured by the core half
-completes there, without an acknowledge to the new fabric side, and the fabric's next
-access is not confused with it.
+completes there, without an acknowledge to the new fabric side. With ``clk_core``
+running, the fabric's next access is not confused with it (for a stopped
+``clk_core``, see below).
 
 In releases 1.0 to 2.1 a fabric reset changes no core register. In release 2.2
 ``ahb_hresetn`` also resets ``DEPTH``, ``WINDOW``, ``WEIGHT`` and ``LINK_MASK``,
@@ -538,17 +542,22 @@ the reset. Their values switch
 at one edge, as for a write, so a fabric reset alone acts as writes of the reset
 values at G+2: a new depth takes effect in the next phase 0 and suppresses 16
 releases, a cleared mask bit takes effect at the link's next header, and new
-windows and weights apply to the lists that close after G+2. The timer, the links,
+windows and weights apply to the lists that close after G+2. A phase 0, lock or
+list close at edge G+2 itself still uses the earlier values, which can be those of a
+write that the reset cut off. The timer, the links,
 the counters and the LUT go on, so a locked timer stays locked.
 
-``ahb_hresetn`` must stay low until at least the fifth ``clk_core`` edge after the
-first ``ahb_hclk`` edge that samples it low, with ``clk_core`` running. A write that
-the reset cut off is then cleared with the rest (see `Requests that meet`_). At the
-nominal clocks one ``ahb_hclk`` period is 5.6 ``clk_core`` periods, so a reset that
-``ahb_hclk`` samples low at two edges or more meets this as long as ``clk_core``
-runs. A reset sampled low at one edge alone may release too early. Only a fabric
-reset that meets this rule is sure to set the four registers. After one that does
-not, for example one while ``clk_core`` is stopped, software must write them.
+A fabric reset is sure to set the four registers only if ``ahb_hresetn`` stays low until at
+least the fifth ``clk_core`` edge after the first ``ahb_hclk`` edge that samples it
+low, with ``clk_core`` running. A write that the reset cut off is then cleared with
+the rest (see `Requests that meet`_). At the nominal clocks one ``ahb_hclk`` period
+is 5.6 ``clk_core`` periods, so a reset that ``ahb_hclk`` samples low at two edges
+or more meets this as long as ``clk_core`` runs, while one sampled low at one edge
+alone may release too early. A shorter fabric reset, or one while ``clk_core`` is
+stopped, is allowed and resets the fabric side as usual, but software must then
+write the four registers. After a fabric reset while ``clk_core`` is stopped,
+software starts no access until ``clk_core`` has run again for at least four cycles,
+because the core half finishes a cut access only then.
 
 Power-up (release 2.2)
 ~~~~~~~~~~~~~~~~~~~~~~
