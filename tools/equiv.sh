@@ -34,7 +34,9 @@ newer=$(find $rtl_files -newer "$netlist" -type f | head -3 | tr '\n' ' ')
 
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the real folder with every input one level below.
-work=$(mkdir -p build/checks/equiv && realpath build/checks/equiv)
+# Each layout folder gets its own, so that two runs can go side by side.
+work_dir=build/checks/equiv/$(basename "$(dirname "$netlist")")
+work=$(mkdir -p "$work_dir" && realpath "$work_dir")
 inputs=$work/in
 rm -rf "$inputs"
 mkdir -p "$inputs"

@@ -33,10 +33,11 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 # differ, so a touched file or a fresh checkout costs nothing.
 INPUTS = $(BUILD)/inputs
 
+# Each call writes its own temporary list, since two makes can check one stage
+# at once (the lanes of make ci).
 $(INPUTS)/%.sum: FORCE
 	@mkdir -p $(INPUTS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@; }
 
 .PHONY: FORCE
 FORCE:
