@@ -207,7 +207,7 @@ endif
 $(CK_BUILD)/views/$(DESIGN).lef: ABSTRACT_OPTIONS = --end-spacing M4=0.048
 
 .PHONY: config-keep-eco config-keep-layout
-config-keep-layout: $(CK_BUILD)/6_final.odb
+config-keep-layout: lp21-final $(CK_BUILD)/6_final.odb
 
 config-keep-eco: $(CK_BUILD)/6_final.odb $(CK_SYNTH)/1_synth.v
 	@$(call stale_outputs,$(CK_BUILD))

@@ -2,13 +2,48 @@
 
 SIGNOFF ?= signoff
 CONFIG := signoff/mpu.toml
-CI_STEPS := model-test bench final early floorplan-check flow-gate equiv scan-check reset-check vt-check \
-	link-mask-bench link-mask-layout flow-gate-lm equiv-lm lp-bench lp21-route ck-bench
+
+# Landing checks of the release that ships (release 2.2)
+# The sources, the reference synthesis and the flow of rtl/ come first, since
+# both lanes read them. The project's equivalence run of release 2.2 ends with
+# no answer, which signoff/pending lists, so that outcome alone counts as a
+# listed miss. Sign-off's equiv and rtl checks stand in for it.
+CI_INPUTS := platform config-keep-source config-keep-synth lp21-final
+CI_BENCH := ck-bench equiv-rtl-ck early-lp21 flow-gate-lp21 equiv-lp21 lp-bench
+CI_LAYOUT := config-keep-layout flow-gate-ck equiv-netlist-ck floorplan-check-ck scan-check-ck reset-check-ck \
+	vt-check-ck cell-count-ck clock-root-ck equiv-ck
+CI_LISTED := --listed 'equiv-ck=EQUIV FAIL: no answer'
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
 ci:
-	checks/run_steps.sh $(CI_STEPS)
+	checks/run_steps.sh $(CI_LISTED) $(CI_INPUTS) --lane $(CI_BENCH) --lane $(CI_LAYOUT)
+
+# The tally must take the listed miss alone, and fail a listed step that fails in
+# another way, a miss without its row in tests/cases/run_steps/pending, and a
+# verdict that is not at the start of a line. Outside CI.
+RUN_STEPS_CASE = $(abspath $(BUILD))/run_steps_case
+RUN_STEPS_BAD = differs:differs no-answer-unlisted:no-answer-unlisted answer-inside:answer-inside
+
+.PHONY: run-steps-case
+run-steps-case: checks/run_steps.sh tests/cases/run_steps/Makefile tests/cases/run_steps/pending
+	@mkdir -p $(RUN_STEPS_CASE)
+	@cd tests/cases/run_steps && STEPS_DIR=$(RUN_STEPS_CASE)/sound PENDING=pending ../../../checks/run_steps.sh \
+			--listed 'no-answer=EQUIV FAIL: no answer' sound --lane no-answer > $(RUN_STEPS_CASE)/sound.log 2>&1 \
+		|| { echo "run-steps-case: the listed miss fails the run"; cat $(RUN_STEPS_CASE)/sound.log; exit 1; }
+	@grep -q '^LISTED no-answer' $(RUN_STEPS_CASE)/sound.log \
+		|| { echo "run-steps-case: the listed miss is not reported"; cat $(RUN_STEPS_CASE)/sound.log; exit 1; }
+	@tail -1 $(RUN_STEPS_CASE)/sound.log
+	@for entry in $(RUN_STEPS_BAD); do \
+		name=$${entry%%:*}; target=$${entry#*:}; \
+		if (cd tests/cases/run_steps && STEPS_DIR=$(RUN_STEPS_CASE)/$$name PENDING=pending ../../../checks/run_steps.sh \
+				--listed "$$target=EQUIV FAIL: no answer" sound --lane $$target) > $(RUN_STEPS_CASE)/$$name.log 2>&1; then \
+			echo "run-steps-case: $$name passes"; exit 1; \
+		fi; \
+		grep -q "^FAIL $$target" $(RUN_STEPS_CASE)/$$name.log \
+			|| { echo "run-steps-case: $$name fails, but not on $$target"; cat $(RUN_STEPS_CASE)/$$name.log; exit 1; }; \
+		echo "$$name: $$(tail -1 $(RUN_STEPS_CASE)/$$name.log)"; \
+	done
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -402,8 +437,8 @@ abstract-same-case: gds views link-mask-eco
 	@tail -1 $(BUILD)/abstract_same_case.log
 
 define respin_checks
-.PHONY: lef-check-$(1) full-signoff-$(1) views-timing-$(1) gate-timing-$(1) floorplan-check-$(1) flow-gate-$(1) \
-	equiv-$(1) scan-check-$(1) reset-check-$(1) vt-check-$(1) cell-count-$(1)
+.PHONY: lef-check-$(1) full-signoff-$(1) early-$(1) views-timing-$(1) gate-timing-$(1) floorplan-check-$(1) \
+	flow-gate-$(1) equiv-$(1) scan-check-$(1) reset-check-$(1) vt-check-$(1) cell-count-$(1)
 
 # The respin's abstract must keep release 1.2's pins and notch obstructions
 lef-check-$(1): $(1) link-mask-eco
@@ -415,6 +450,9 @@ lef-check-$(1): $(1) link-mask-eco
 full-signoff-$(1): $(1)
 	$$(SIGNOFF) run $(call respin_config,$(1)) $$(LP_SIGNOFF_FLAGS)
 
+early-$(1): $(1)-place
+	$$(SIGNOFF) run $(call respin_config,$(1)) --early $(call respin_build,$(1))/3_place.def
+
 views-timing-$(1): $(1)
 	$$(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) SIGNOFF_RESULTS=$(call respin_results,$(1)) \
 		-o $(call respin_build,$(1))/6_final.odb views-timing
@@ -422,28 +460,28 @@ views-timing-$(1): $(1)
 gate-timing-$(1): $(1)
 	$$(MAKE) --no-print-directory BUILD=$(call respin_build,$(1)) -o $(call respin_build,$(1))/6_final.odb gate-timing
 
-floorplan-check-$(1): $(1)
+floorplan-check-$(1): $(1)-place
 	$$(PYTHON) checks/floorplan_check.py --def $(call respin_build,$(1))/3_place.def \
 		--netlist $(call respin_build,$(1))/1_synth.v \
 		--platform $$(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
 
-flow-gate-$(1): $(1)
+flow-gate-$(1): $(1)-final
 	$$(PYTHON) checks/flow_gate.py --build $(call respin_build,$(1))
 
-equiv-$(1): $(1)
+equiv-$(1): $(1)-final
 	$$(LP_DESIGN) tools/equiv.sh $(call respin_build,$(1))/6_final.v $(call respin_build,$(1))/1_synth_stages
 
-scan-check-$(1): $(1)
+scan-check-$(1): $(1)-final
 	tools/scan_shift.sh $(call respin_build,$(1))/6_final.v
 
-reset-check-$(1): $(1)
+reset-check-$(1): $(1)-final
 	$$(LP_DESIGN) tools/xsim.sh
 	$$(LP_DESIGN) tools/xsim.sh $(call respin_build,$(1))/6_final.v
 
-vt-check-$(1): $(1)
+vt-check-$(1): $(1)-final
 	$$(PYTHON) checks/vt_mix.py $(call respin_build,$(1))/6_final.def
 
-cell-count-$(1): $(1)
+cell-count-$(1): $(1)-final
 	$$(PYTHON) checks/cell_count.py --def $(call respin_build,$(1))/6_final.def \
 		--netlist $(call respin_build,$(1))/6_final.v \
 		--platform $$(PLATFORM) --max-cells 82000 --max-hold 1500
@@ -484,10 +522,11 @@ CK_INNER = $(MAKE) --no-print-directory BUILD=$(CK_BUILD) FLOW_VARIANT=lp21 EXTR
 CK_MASKS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 .PHONY: ck-bench lef-check-ck full-signoff-ck views-timing-ck gate-timing-ck floorplan-check-ck flow-gate-ck \
-	equiv-ck scan-check-ck reset-check-ck vt-check-ck cell-count-ck clock-root-ck mask-compare-ck mask-compare-case
+	equiv-ck equiv-rtl-ck equiv-netlist-ck scan-check-ck reset-check-ck vt-check-ck cell-count-ck clock-root-ck mask-compare-ck \
+	mask-compare-case config-keep-case
 ck-bench: $(CK_SOURCE)/design.json $(PLATFORM)/files.tcl
 	cd $(CK_SOURCE) && $(PYTHON) -m pytest -q model/test_model.py
-	$(SIGNOFF) run $(CK_CONFIG) --only lock,design,bench,mutants,faults --out build/signoff/$(DESIGN)_ck_bench
+	$(SIGNOFF) run $(CK_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/$(DESIGN)_ck_bench
 
 lef-check-ck: config-keep-eco link-mask-eco
 	$(CK_INNER) RECEIVER=$(CK_BUILD)/link_receiver.lef NOTCH_ROUTERS="layout openroad" lef-check
@@ -503,36 +542,64 @@ views-timing-ck: config-keep-eco
 gate-timing-ck: config-keep-eco
 	$(CK_INNER) gate-timing
 
-floorplan-check-ck: config-keep-eco
+floorplan-check-ck: config-keep-layout config-keep-synth
 	$(PYTHON) checks/floorplan_check.py --def $(CK_BUILD)/6_final.def --netlist $(CK_SYNTH)/1_synth.v \
 		--platform $(PLATFORM) --notch-clearance M4=0.072 --notch-clearance M5=0.072
 
-flow-gate-ck: config-keep-eco
+flow-gate-ck: config-keep-layout
 	$(PYTHON) checks/flow_gate.py --build $(CK_BUILD) --log $(CK_BUILD)/logs/config_keep.log
 
-equiv-ck: config-keep-eco
+equiv-ck: config-keep-layout config-keep-synth
 	$(CK_DESIGN) tools/equiv.sh $(CK_BUILD)/6_final.v $(CK_SYNTH)/1_synth_stages
 
-scan-check-ck: config-keep-eco
+# Sign-off's proofs of the patched RTL's synthesis against the RTL, and of the
+# final netlist against that synthesis
+equiv-rtl-ck: config-keep-synth
+	$(SIGNOFF) run $(CK_CONFIG) --only rtl --out build/signoff/$(DESIGN)_ck_rtl
+
+equiv-netlist-ck: config-keep-layout config-keep-synth
+	$(SIGNOFF) run $(CK_CONFIG) --only equiv --out build/signoff/$(DESIGN)_ck_equiv
+
+scan-check-ck: config-keep-layout
 	tools/scan_shift.sh $(CK_BUILD)/6_final.v
 
-reset-check-ck: config-keep-eco
+reset-check-ck: config-keep-layout config-keep-source
 	$(CK_DESIGN) tools/xsim.sh
 	$(CK_DESIGN) tools/xsim.sh $(CK_BUILD)/6_final.v
 
-vt-check-ck: config-keep-eco
+vt-check-ck: config-keep-layout
 	$(PYTHON) checks/vt_mix.py $(CK_BUILD)/6_final.def
 
-cell-count-ck: config-keep-eco
+cell-count-ck: config-keep-layout
 	$(PYTHON) checks/cell_count.py --def $(CK_BUILD)/6_final.def --netlist $(CK_BUILD)/6_final.v \
 		--platform $(PLATFORM) --max-cells 82000 --max-hold 1500
 
 # The clock pins still drive their root buffers within release 2.1's reach
-clock-root-ck: config-keep-eco
+clock-root-ck: config-keep-layout
 	PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(CK_BUILD) FLOW_VARIANT=lp21 taskset -c $(LAYOUT_CPUS) \
 		$(LAYOUT) -threads $(LAYOUT_THREADS) -exit -log $(CK_BUILD)/logs/clock_root.log \
 		checks/clock_roots.tcl > /dev/null || (tail -5 $(CK_BUILD)/logs/clock_root.log; exit 1)
 	grep -E '^final: .* pin drives' $(CK_BUILD)/logs/clock_root.log
+
+# Release 2.1's database with the hold buffer at ahb_hresetn fed from another
+# net: the ECO must stop before it wires anything. Outside CI.
+CK_CASE = $(CK_BUILD)/port_buffer_case
+CK_CASE_RUN = PLATFORM_DIR=$(PLATFORM) FLOW_VARIANT=lp21 taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
+
+.PHONY: config-keep-case
+config-keep-case: lp21-final tests/cases/config_keep_eco/port_buffer.tcl eco/config_keep.tcl
+	@mkdir -p $(CK_CASE)/eco
+	@RESULTS_DIR=$(CK_CASE) RELEASE_DIR=$(LP21_BUILD) $(CK_CASE_RUN) -log $(CK_CASE)/damage.log \
+		tests/cases/config_keep_eco/port_buffer.tcl > /dev/null || (tail -5 $(CK_CASE)/damage.log; exit 1)
+	@grep '^case:' $(CK_CASE)/damage.log
+	@if RESULTS_DIR=$(CK_CASE)/eco RELEASE_DIR=$(CK_CASE) $(CK_CASE_RUN) -log $(CK_CASE)/eco.log \
+			eco/config_keep.tcl > /dev/null 2>&1; then \
+		echo "config-keep-case: the ECO runs on a port buffer fed from scan_mode"; exit 1; \
+	fi
+	@grep -q 'hold10511 does not buffer the ahb_hresetn port' $(CK_CASE)/eco.log \
+		|| { echo "config-keep-case: the ECO stops, but not on the port buffer"; tail -5 $(CK_CASE)/eco.log; exit 1; }
+	@[ ! -e $(CK_CASE)/eco/6_final.odb ] || { echo "config-keep-case: the ECO wrote a database"; exit 1; }
+	@grep 'hold10511 does not buffer' $(CK_CASE)/eco.log | head -1
 
 # Release 2.2's GDS against release 2.1's, layer by layer
 mask-compare-ck: config-keep-eco lp21

@@ -606,7 +606,7 @@ and caught by the bench: a core reset that still clears the mask
 port (``sync_bypassed.patch``) or from one flop (``sync_one_flop.patch``), both caught
 by ``config_keep``, and ``INFO`` bit 16 stuck at 0 (``revision_zero.patch``, caught by
 ``ahb``). ``make ck-bench`` runs the model tests and sign-off's lock, design, bench,
-mutants and faults on the copy, and it is a step of ``make ci``.
+coverage, mutants and faults on the copy, and it is the first step of ``make ci``.
 
 Known weakness: that the four registers hold their reset values until R+1 cannot be
 tested from the ports. With this bridge a configuration write that a fabric reset cuts

@@ -330,11 +330,17 @@ proc cluster_center {cluster} {
 
 global_route -start_incremental
 
+# Fabric reset, behind the hold buffer at its port
+set port_buffer [instance hold10511]
+if {[pin_net $port_buffer A] ne [[$block findBTerm ahb_hresetn] getNet]} {
+    error "config_keep: hold10511 does not buffer the ahb_hresetn port"
+}
+set fabric_reset [pin_net $port_buffer Y]
+
 # Synchronizer
 # Two spare flops on the core leaf and scan enable of a nearby chain flop, and
 # stitched in front of it. The inverter between them stores the second stage
 # with the register's polarity.
-set fabric_reset [pin_net [instance hold10511] Y]
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set here [cluster_center $cluster_reset]
 set successor ""

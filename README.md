@@ -71,6 +71,15 @@ every chain, reset on the patched RTL and the final netlist, Vt mix, cell counts
 the clock roots. The sign-off runs of earlier releases stay available as `make
 signoff-1.0` to `make signoff-2.1`; release 2.0's views timing miss stays listed.
 
+The landing checks (`make ci`) build and check the release that ships: release
+2.2's bench with coverage, the flow of `rtl/` through detailed routing, and release
+2.2's ECO on its database. The layout of release 1.0 and the ECOs of releases 1.1
+and 1.2 (`eco/pin_eco.tcl`, `eco/link_mask.tcl`) are no longer landing checks,
+since release 2.2 does not build on them. `make signoff` still rebuilds them for
+the checksums of `runs/release_inputs.sha256` and for release 1.2's abstract, which
+release 2.2's must match, and they last ran in full at commit 376c6b8, in release
+2.2's release run.
+
 The sources are laid out by release. `rtl/` and `design.json` hold the RTL of
 releases 2.0 and 2.1 as plain files, and `eco/config_keep` patches it, with release
 1.2's bench and model, into release 2.2's copy under `build/mpu_config_keep/source`
@@ -347,7 +356,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: model tests, the bench with mutants, the flow through detailed routing, early sign-off, floorplan and scan targets, equivalence, for release 1.2 the patched model and bench, the link-mask ECO, its flow gate and its equivalence, for release 2.1 the bench with mutants and the flow through detailed routing, and for release 2.2 the patched model, bench, mutants and planted faults |
+| `make ci` | the landing checks of release 2.2, which ships: its patched model and bench with coverage, mutants and planted faults, and sign-off's proof of its synthesis against the RTL; the flow of `rtl/` through detailed routing with early sign-off on its placement, the flow gate and equivalence, and release 2.1's bench with mutants; release 2.2's ECO on that database with the flow gate, sign-off's proof of its netlist, floorplan, scan, reset, Vt, cell count and clock root checks, and the project's equivalence run, whose lack of an answer `signoff/pending` lists |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
@@ -364,7 +373,10 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | release 2.2: releases 1.0 to 2.1 rebuilt from a clean checkout and checked against `runs/release_inputs.sha256`, release 2.2's ECO, its full sign-off run, the mask comparison and the project's own checks |
 | `make config-keep-source`, `make config-keep-synth` | release 2.2: `rtl/` with release 1.2's bench and model and the patches of `eco/config_keep` applied to a copy in `build/mpu_config_keep/source/`, and its synthesis with release 2.0's script, the ECO's reference netlist |
 | `make config-keep-eco` | release 2.2: the metal-only ECO on release 2.1's final database, with its GDS, views and picture, into `build/mpu_config_keep/` |
-| `make ck-bench` | release 2.2's model tests, bench, mutants and planted faults (a step of `make ci`) |
+| `make ck-bench` | release 2.2's model tests, bench, coverage, mutants and planted faults (a step of `make ci`) |
+| `make equiv-rtl-ck`, `make equiv-netlist-ck` | sign-off's `rtl` and `equiv` checks alone on release 2.2: its synthesis against the patched RTL, and its final netlist against that synthesis |
+| `make early-lp21` | early sign-off of the constraints and taps on release 2.1's placement |
+| `make config-keep-case`, `make run-steps-case` | release 2.1's database with the port buffer of `ahb_hresetn` fed from another net, on which the ECO must stop, and the tally of `make ci` on steps that must pass, be listed or fail (outside CI) |
 | `make mask-compare-ck`, `make mask-compare-case` | release 2.2's GDS against release 2.1's layer by layer, which may differ on M2 to M7 and V1 to V6 alone, and release 2.0's against release 2.1's, which must fail |
 | `make equiv-ck`, `scan-check-ck`, `reset-check-ck`, `lef-check-ck`, `views-timing-ck`, `gate-timing-ck`, `floorplan-check-ck`, `flow-gate-ck`, `vt-check-ck`, `cell-count-ck`, `clock-root-ck`, `clock-report-ck` | the project's checks and reports on release 2.2, as for release 2.1; `cell-count-ck` also counts the spare cells that the ECO took and the pool left in each cluster |
 | `make gate-timing-lp21`, `make gate-timing-case` | the clock gates' enables in both modes and `scan_en` at the shift clock, at SS and FF, and a late scan enable that must fail |
