@@ -8,10 +8,10 @@ CONFIG := signoff/mpu.toml
 # both lanes read them. The project's equivalence run of release 2.2 ends with
 # no answer, which signoff/pending lists, so that outcome alone counts as a
 # listed miss. Sign-off's equiv and rtl checks stand in for it.
-CI_INPUTS := platform config-keep-source config-keep-synth lp21-final
-CI_BENCH := ck-bench equiv-rtl-ck early-lp21 flow-gate-lp21 equiv-lp21 lp-bench
-CI_LAYOUT := config-keep-layout flow-gate-ck equiv-netlist-ck floorplan-check-ck scan-check-ck reset-check-ck \
-	vt-check-ck cell-count-ck clock-root-ck equiv-ck
+CI_INPUTS := run-steps-case platform config-keep-source config-keep-synth lp21-final
+CI_BENCH := ck-bench equiv-rtl-ck early-lp21 flow-gate-lp21 flow-gate-case equiv-lp21 lp-bench
+CI_LAYOUT := config-keep-layout config-keep-case flow-gate-ck equiv-netlist-ck floorplan-check-ck scan-check-ck \
+	reset-check-ck vt-check-ck cell-count-ck clock-root-ck equiv-ck
 CI_LISTED := --listed 'equiv-ck=EQUIV FAIL: no answer'
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
@@ -21,7 +21,7 @@ ci:
 
 # The tally must take the listed miss alone, and fail a listed step that fails in
 # another way, a miss without its row in tests/cases/run_steps/pending, and a
-# verdict that is not at the start of a line. Outside CI.
+# verdict that is not at the start of a line.
 RUN_STEPS_CASE = $(abspath $(BUILD))/run_steps_case
 RUN_STEPS_BAD = differs:differs no-answer-unlisted:no-answer-unlisted answer-inside:answer-inside
 
@@ -59,6 +59,35 @@ early: $(BUILD)/3_place.odb
 # The router's markers, antennas, limits and slack of the final layout
 flow-gate: $(BUILD)/6_final.odb
 	$(PYTHON) checks/flow_gate.py --build $(BUILD)
+
+# Copies of release 2.1's final log and reports, each with one fault made by
+# tests/cases/flow_gate/make_cases.py. The sound copy and a negative slack that
+# the pending list names must pass, and each other copy must fail.
+FLOW_GATE_CASE = $(BUILD)/flow_gate_case
+FLOW_GATE_FAULTS = drc_marker:flow_router_violations negative_setup:flow_slow_setup_slack_ps \
+	missing_figure:flow_fast_hold_slack_ps missing_report:6_final_antennas.rpt
+
+.PHONY: flow-gate-case
+flow-gate-case: lp21-final checks/flow_gate.py tests/cases/flow_gate/make_cases.py
+	@$(PYTHON) tests/cases/flow_gate/make_cases.py --build $(LP21_BUILD) --out $(FLOW_GATE_CASE)
+	@for case in sound:pending listed_setup:listed_pending; do \
+		name=$${case%%:*}; pending=$${case#*:}; \
+		$(PYTHON) checks/flow_gate.py --build $(FLOW_GATE_CASE)/$$name --pending $(FLOW_GATE_CASE)/$$pending \
+			> $(FLOW_GATE_CASE)/$$name.log 2>&1 || { echo "flow-gate-case: $$name fails"; cat $(FLOW_GATE_CASE)/$$name.log; exit 1; }; \
+		echo "$$name: $$(tail -1 $(FLOW_GATE_CASE)/$$name.log)"; \
+	done
+	@grep -q '^flow_slow_setup_slack_ps = -3 (listed in pending)' $(FLOW_GATE_CASE)/listed_setup.log \
+		|| { echo "flow-gate-case: the listed slack is not reported as listed"; exit 1; }
+	@for fault in $(FLOW_GATE_FAULTS); do \
+		name=$${fault%%:*}; expected=$${fault#*:}; \
+		if $(PYTHON) checks/flow_gate.py --build $(FLOW_GATE_CASE)/$$name --pending $(FLOW_GATE_CASE)/pending \
+				> $(FLOW_GATE_CASE)/$$name.log 2>&1; then \
+			echo "flow-gate-case: $$name passes"; exit 1; \
+		fi; \
+		grep -q "$$expected.*FAIL\|FAIL.*$$expected" $(FLOW_GATE_CASE)/$$name.log \
+			|| { echo "flow-gate-case: $$name fails, but not on $$expected"; cat $(FLOW_GATE_CASE)/$$name.log; exit 1; }; \
+		echo "$$name: $$(grep -m1 "$$expected" $(FLOW_GATE_CASE)/$$name.log)"; \
+	done
 
 equiv: $(BUILD)/6_final.odb
 	tools/equiv.sh $(BUILD)/6_final.v
@@ -582,7 +611,7 @@ clock-root-ck: config-keep-layout
 	grep -E '^final: .* pin drives' $(CK_BUILD)/logs/clock_root.log
 
 # Release 2.1's database with the hold buffer at ahb_hresetn fed from another
-# net: the ECO must stop before it wires anything. Outside CI.
+# net: the ECO must stop before it wires anything.
 CK_CASE = $(CK_BUILD)/port_buffer_case
 CK_CASE_RUN = PLATFORM_DIR=$(PLATFORM) FLOW_VARIANT=lp21 taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit
 

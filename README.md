@@ -356,7 +356,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks of release 2.2, which ships: its patched model and bench with coverage, mutants and planted faults, and sign-off's proof of its synthesis against the RTL; the flow of `rtl/` through detailed routing with early sign-off on its placement, the flow gate and equivalence, and release 2.1's bench with mutants; release 2.2's ECO on that database with the flow gate, sign-off's proof of its netlist, floorplan, scan, reset, Vt, cell count and clock root checks, and the project's equivalence run, whose lack of an answer `signoff/pending` lists |
+| `make ci` | the landing checks of release 2.2, which ships: its patched model and bench with coverage, mutants and planted faults, and sign-off's proof of its synthesis against the RTL; the flow of `rtl/` through detailed routing with early sign-off on its placement, the flow gate and equivalence, and release 2.1's bench with mutants; release 2.2's ECO on that database with the flow gate, sign-off's proof of its netlist, floorplan, scan, reset, Vt, cell count and clock root checks, and the project's equivalence run, whose lack of an answer `signoff/pending` lists; and the bad cases of the flow gate, the ECO and the tally |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
@@ -376,7 +376,7 @@ are listed in [tools/README.rst](tools/README.rst).
 | `make ck-bench` | release 2.2's model tests, bench, coverage, mutants and planted faults (a step of `make ci`) |
 | `make equiv-rtl-ck`, `make equiv-netlist-ck` | sign-off's `rtl` and `equiv` checks alone on release 2.2: its synthesis against the patched RTL, and its final netlist against that synthesis |
 | `make early-lp21` | early sign-off of the constraints and taps on release 2.1's placement |
-| `make config-keep-case`, `make run-steps-case` | release 2.1's database with the port buffer of `ahb_hresetn` fed from another net, on which the ECO must stop, and the tally of `make ci` on steps that must pass, be listed or fail (outside CI) |
+| `make config-keep-case`, `make flow-gate-case`, `make run-steps-case` | release 2.1's database with the port buffer of `ahb_hresetn` fed from another net, on which the ECO must stop; release 2.1's final log and reports with a router marker, a negative slack, a missing figure or a missing report, which the flow gate must fail, and a listed slack, which it must pass; and the tally of `make ci` on steps that must pass, be listed or fail (steps of `make ci`) |
 | `make mask-compare-ck`, `make mask-compare-case` | release 2.2's GDS against release 2.1's layer by layer, which may differ on M2 to M7 and V1 to V6 alone, and release 2.0's against release 2.1's, which must fail |
 | `make equiv-ck`, `scan-check-ck`, `reset-check-ck`, `lef-check-ck`, `views-timing-ck`, `gate-timing-ck`, `floorplan-check-ck`, `flow-gate-ck`, `vt-check-ck`, `cell-count-ck`, `clock-root-ck`, `clock-report-ck` | the project's checks and reports on release 2.2, as for release 2.1; `cell-count-ck` also counts the spare cells that the ECO took and the pool left in each cluster |
 | `make gate-timing-lp21`, `make gate-timing-case` | the clock gates' enables in both modes and `scan_en` at the shift clock, at SS and FF, and a late scan enable that must fail |
