@@ -309,3 +309,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers; DRC and LVS pass; masks M2 to M7 and V1 to V6 alone changed
      - 81,673
      - 12,454
+   * - Landing checks on release 2.2: ``make ci`` from a clean checkout, the flow of ``rtl/`` through detailed routing and release 2.2's ECO on it, in two lanes (`record <2026-12-22_landing_checks.rst>`__)
+     - 96f2a98
+     - final layout of ``rtl/`` and release 2.2's ECO; 22 steps passed, ``equiv-ck`` listed, 968 s
+     - +54.0
+     - 0
+     - +5.9
+     -
+     - 0 router markers
+     - 81,673
+     - 12,454
