@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of the last mpu netlist with the RTL: tools/equiv.sh [NETLIST.v | LAYOUT.def [STAGES]]
 # DESIGN_JSON names another design.json, such as that of an ECO's patched copy.
+# REGISTER_MAP names a file of registers that an ECO put on spare cells.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -115,6 +116,55 @@ fi
 stages=$(realpath "$stages")
 cp -rl "$stages" "$inputs/stages" 2> /dev/null || cp -r "$stages" "$inputs/stages" \
     || fail "cannot copy the synthesis stages"
+
+# Registers on spare cells
+# A metal-only ECO builds new registers from spare flops, which keep their own
+# names. The checker then finds no partner for them by name, and its search
+# found none by behaviour within the budget, so the stages' register records
+# are pointed at the cells that the map names. Hints are not believed: a wrong
+# line leaves the proof open and passes nothing.
+if [ -n "${REGISTER_MAP:-}" ]; then
+    python3 - "$REGISTER_MAP" "$inputs/net.v" "$inputs/stages" <<'EOF' || fail "cannot apply the register map $REGISTER_MAP"
+import os
+import re
+import sys
+
+map_file, netlist, stages = sys.argv[1:]
+cells = {}
+for line in open(map_file):
+    if line.strip() and not line.startswith("#"):
+        register, cell = line.split()
+        cells[register] = cell
+instances = {name.lstrip("\\") for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", open(netlist).read(), flags=re.M)}
+absent = [cell for cell in cells.values() if cell not in instances]
+if absent:
+    sys.exit(f"no cell {', '.join(absent)} in the netlist")
+
+for name in ("ladder.txt", "named.tsv"):
+    path = os.path.join(stages, name)
+    if not os.path.exists(path):
+        continue
+    lines = open(path).read().splitlines(keepends=True)
+    found = set()
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if len(fields) >= 3 and fields[0] in cells:
+            if fields[2].replace("/", ".") in instances:
+                sys.exit(f"{fields[0]} still has its own cell {fields[2]} in the netlist")
+            fields[2] = cells[fields[0]]
+            lines[index] = "\t".join(fields)
+            found.add(fields[0])
+    missing = sorted(set(cells) - found)
+    if missing:
+        sys.exit(f"{name} has no register {', '.join(missing)}")
+    # The stages are hard links into the synthesis folder
+    os.unlink(path)
+    open(path, "w").write("".join(lines))
+
+for register, cell in cells.items():
+    print(f"register map: {register} on {cell}")
+EOF
+fi
 
 # Job
 # Several clocks need control_rule off, so glitches and crossings stay
