@@ -5,14 +5,13 @@ CONFIG := signoff/mpu.toml
 
 # Landing checks of the release that ships (release 2.2)
 # The sources, the reference synthesis and the flow of rtl/ come first, since
-# both lanes read them. The project's equivalence run of release 2.2 ends with
-# no answer, which signoff/pending lists, so that outcome alone counts as a
-# listed miss. Sign-off's equiv and rtl checks stand in for it.
+# both lanes read them. CI_LISTED takes a step whose failure signoff/pending
+# lists, as --listed 'TARGET=TEXT' with the start of its listed log line.
 CI_INPUTS := run-steps-case platform config-keep-source config-keep-synth lp21-final
 CI_BENCH := ck-bench equiv-rtl-ck early-lp21 flow-gate-lp21 flow-gate-case equiv-lp21 lp-bench
 CI_LAYOUT := config-keep-layout config-keep-case flow-gate-ck equiv-netlist-ck floorplan-check-ck scan-check-ck \
 	reset-check-ck vt-check-ck cell-count-ck clock-root-ck equiv-ck
-CI_LISTED := --listed 'equiv-ck=EQUIV FAIL: no answer'
+CI_LISTED :=
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
@@ -579,7 +578,7 @@ flow-gate-ck: config-keep-layout
 	$(PYTHON) checks/flow_gate.py --build $(CK_BUILD) --log $(CK_BUILD)/logs/config_keep.log
 
 equiv-ck: config-keep-layout config-keep-synth
-	$(CK_DESIGN) tools/equiv.sh $(CK_BUILD)/6_final.v $(CK_SYNTH)/1_synth_stages
+	$(CK_DESIGN) REGISTER_MAP=eco/config_keep/registers.tsv tools/equiv.sh $(CK_BUILD)/6_final.v $(CK_SYNTH)/1_synth_stages
 
 # Sign-off's proofs of the patched RTL's synthesis against the RTL, and of the
 # final netlist against that synthesis
