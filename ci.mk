@@ -8,15 +8,16 @@ CONFIG := signoff/mpu.toml
 # both lanes read them. CI_LISTED takes a step whose failure signoff/pending
 # lists, as --listed 'TARGET=TEXT' with the start of its listed log line.
 CI_INPUTS := run-steps-case platform config-keep-source config-keep-synth lp21-final
-CI_BENCH := ck-bench equiv-rtl-ck early-lp21 flow-gate-lp21 flow-gate-case equiv-lp21 lp-bench
-CI_LAYOUT := config-keep-layout config-keep-case flow-gate-ck equiv-netlist-ck floorplan-check-ck scan-check-ck \
-	reset-check-ck vt-check-ck cell-count-ck clock-root-ck equiv-ck
+CI_RTL := ck-bench equiv-rtl-ck
+CI_LAYOUT := config-keep-layout config-keep-case flow-gate-ck equiv-ck equiv-netlist-ck floorplan-check-ck \
+	scan-check-ck reset-check-ck vt-check-ck cell-count-ck clock-root-ck early-lp21 flow-gate-lp21 flow-gate-case \
+	equiv-lp21 lp-bench
 CI_LISTED :=
 
 .PHONY: ci model-test bench early flow-gate equiv scan-check reset-check vt-check signoff
 
 ci:
-	checks/run_steps.sh $(CI_LISTED) $(CI_INPUTS) --lane $(CI_BENCH) --lane $(CI_LAYOUT)
+	checks/run_steps.sh $(CI_LISTED) $(CI_INPUTS) --lane $(CI_RTL) --lane $(CI_LAYOUT)
 
 # The tally must take the listed miss alone, and fail a listed step that fails in
 # another way, a miss without its row in tests/cases/run_steps/pending, and a
