@@ -319,3 +319,13 @@ row says sign-off. Overflow counts gcell edges over the router's derated capacit
      - 0 router markers
      - 81,673
      - 12,454
+   * - The same with release 2.2's equivalence run proven through a map of its two synchronizer flops (`record <2026-12-22_landing_checks.rst>`__)
+     - e04d93a
+     - as above; 23 steps passed, 638 s
+     - +54.0
+     - 0
+     - +5.9
+     -
+     - 0 router markers
+     - 81,673
+     - 12,454

@@ -61,9 +61,12 @@ is bounded at one core period after the port's 1.6 ns fabric input delay (2.3127
 allows one period (0.7127 ns). The path meets its bound with 537 ps to spare. A false
 path leaves the crossing unbounded, and taking the port out of the fabric's input
 delays would drop its budget and hold check, so the row stands in `signoff/pending`.
-The project's own equivalence run of release 2.2
-(`make equiv-ck`) ends with no answer and is listed too; sign-off's `equiv` and `rtl`
-prove the netlist against the patched RTL's synthesis and the RTL. Every other step
+In the release run the project's own equivalence run of release 2.2
+(`make equiv-ck`) ended with no answer, because the two flops of the new synchronizer
+keep the names of the spare cells they were built from. It now proves the same
+netlist equal to the patched RTL in about 20 s, with a map of those two registers
+onto their cells (`eco/config_keep/registers.tsv`,
+[runs/2026-12-22_landing_checks.rst](runs/2026-12-22_landing_checks.rst)). Every other step
 of `make signoff` passes: releases 1.0 to 2.1 rebuilt byte for byte as inputs
 (`runs/release_inputs.sha256`), the mask comparison and its bad case, the abstract
 with the notch test, views and gate timing, floorplan, flow gate, scan shift through
@@ -77,8 +80,9 @@ The landing checks (`make ci`) build and check the release that ships: release
 and 1.2 (`eco/pin_eco.tcl`, `eco/link_mask.tcl`) are no longer landing checks,
 since release 2.2 does not build on them. `make signoff` still rebuilds them for
 the checksums of `runs/release_inputs.sha256` and for release 1.2's abstract, which
-release 2.2's must match, and they last ran in full at commit 376c6b8, in release
-2.2's release run.
+release 2.2's must match. They last ran in full at commit 0ab5268, in `make
+signoff` from a clean checkout
+([runs/2026-12-22_landing_checks.rst](runs/2026-12-22_landing_checks.rst)).
 
 The sources are laid out by release. `rtl/` and `design.json` hold the RTL of
 releases 2.0 and 2.1 as plain files, and `eco/config_keep` patches it, with release
@@ -96,7 +100,8 @@ Closed:
 - RTL of every unit at full size, with the reference model, the bench (12 runs in
   release 2.2, with the mask's and the configuration's) and the Murphi models of the
   alignment buffer. Coverage, mutants, planted faults, gate-level simulation, sign-off
-  equivalence and the RTL check pass on release 2.2's RTL.
+  equivalence and the RTL check pass on release 2.2's RTL, and the project's own
+  equivalence run proves release 2.2's final netlist equal to it.
 - Release 2.2's change on the metal layers alone: no cell added, removed, resized or
   moved, and every mask below M2 and V1 the same as release 2.1's.
 - Layout from synthesis to GDS on M1 to M7 with no router marker. Setup and hold are
@@ -113,8 +118,7 @@ Open:
   macro powers.
 - 13 of 44,308 compare points of the RTL check (the event counters) rest on random
   cycles rather than a proof.
-- The bound of `ahb_hresetn` into `clk_core` over the one-period limit, and the
-  project's equivalence run of release 2.2 without an answer (Status).
+- The bound of `ahb_hresetn` into `clk_core` over the one-period limit (Status).
 - Synthesis gates 6 of the 21 register groups that the power plan found worth a gate;
   the others have a synchronous clear or 4-bit enables, or the hold cost was too
   high (doc/power.rst). The power target is met without them.
@@ -157,7 +161,8 @@ Known limitations:
 - That the four registers hold their reset values until R+1 cannot be tested from
   the ports, and a fabric reset while `clk_core` is stopped is not simulated
   (doc/verification.rst, "Release 2.2").
-- The project's own equivalence run of release 2.2 gives no answer.
+- The project's own equivalence run of release 2.2 gave no answer in the release
+  run. Since commit acc06e2 it proves the same netlist (Status).
 - The Liberty models cannot carry the bound of `ahb_hresetn` into `clk_core`: their
   setup arc reads +822 ps at SS against +442 ps flat, and they lack the scan bypass in
   `shift`. The views timing check compares each port within its own clock, and the
@@ -356,7 +361,7 @@ are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks of release 2.2, which ships: its patched model and bench with coverage, mutants and planted faults, and sign-off's proof of its synthesis against the RTL; the flow of `rtl/` through detailed routing with early sign-off on its placement, the flow gate and equivalence, and release 2.1's bench with mutants; release 2.2's ECO on that database with the flow gate, sign-off's proof of its netlist, floorplan, scan, reset, Vt, cell count and clock root checks, and the project's equivalence run, whose lack of an answer `signoff/pending` lists; and the bad cases of the flow gate, the ECO and the tally |
+| `make ci` | the landing checks of release 2.2, which ships: its patched model and bench with coverage, mutants and planted faults, and sign-off's proof of its synthesis against the RTL; the flow of `rtl/` through detailed routing with early sign-off on its placement, the flow gate and equivalence, and release 2.1's bench with mutants; release 2.2's ECO on that database with the flow gate, sign-off's proof of its netlist, floorplan, scan, reset, Vt, cell count and clock root checks, and the project's equivalence run; and the bad cases of the flow gate, the ECO and the tally |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage each, into `build/mpu/`; `eco` repairs on the routed database whatever fails on extracted wires and otherwise passes it on unchanged |
 | `make gds`, `make views` | the merged GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make gds-check`, `make gds-case` | the GDS held to the outline and the seven metals, and damaged copies that must fail (outside CI) |
